@@ -1,0 +1,338 @@
+.. ----------------------------------------------------------------------
+.. spec.rst: design specification of rx_dfe
+.. ----------------------------------------------------------------------
+
+====================================
+rx_dfe Design Specification
+====================================
+
+1 Design
+========
+
+rx_dfe is the receive digital front end of a 77 GHz corner-radar
+transceiver, built flat in IHP SG13G2 for 120 MHz. Four channels of
+single-bit sigma-delta data at 480 MS/s arrive as four bits per clk cycle.
+Each channel is decimated by a fourth-order CIC and cleaned of DC, and two
+shared halfband decimators bring every channel to 15 MS/s at 16 bits. A
+chirp gate, timed by the sequencer's chirp strobe, cuts one pass of 256
+samples per chirp. The pass is windowed, transformed by a 256-point
+streaming FFT that interleaves the channels, and bins 0 to 127 of every
+channel are written into a radar cube of eight single-port SRAM banks. The
+Doppler engine reads the cube over a 64-bit valid/ready port. The ports,
+packets, registers and BIST access are given in the interface
+specification, which this document does not repeat.
+
+The units of Table 1 process the samples in order. Rates are per channel
+unless stated.
+
+Table 1. Data path units.
+
+======================  ===================================  ==================  =======
+unit                    function                             rate in, out        width
+======================  ===================================  ==================  =======
+cic_decimator (each)    order 4, R = 8, 4 bits a cycle       4 bits/cycle, 0.5   14
+dc_remover (each)       one-pole high-pass, shift k          0.5, 0.5            16
+halfband_decimator 1    11 taps, shared by the channels      2/cycle, 1/cycle    16
+halfband_decimator 2    31 taps, shared by the channels      1/cycle, 0.5/cycle  16
+chirp_gate              skip S slots, pass 256 slots         0.5/cycle           16
+window_multiplier       sample n times coefficient n         0.5/cycle           16
+fft                     radix-2\ :sup:`2` SDF, 256 points    0.5/cycle           16+16
+bin_selector            keeps bins 0 to 127                  0.25/cycle          16+16
+cube_writer             bin b and b + 64 in one word         1 word in 8 cycles  64
+cube_reader             Doppler read port, in order          1 word/cycle        64
+======================  ===================================  ==================  =======
+
+The storage is one 256x16 single-port SRAM for the window, one 512x32 and
+three 256x32 two-port SRAMs for the FFT's delay lines of 512, 256, 128 and
+64 words, and eight 512x64 single-port SRAMs for the cube: 13 macros.
+
+2 Clocks and resets
+===================
+
+clk (120 MHz) clocks everything but the TDR and its side of the BIST
+handshake, which run on tck (20 MHz). The two clocks are asynchronous and
+exchange only the BIST request, mask and status (Section 6.3). Each reset
+passes through a two-flop synchronizer with asynchronous assertion, which
+test_mode bypasses. The interface specification, Section 2, gives the
+timing reference (edge 0), the effect of each reset alone and the minimum
+reset lengths.
+
+3 Arithmetic
+============
+
+This section defines every value bit for bit. Integers are unbounded
+unless a width is given, ``>>`` is an arithmetic shift right (a floor
+division by a power of 2), and ``sat16(v)`` limits v to -32768 .. 32767.
+Rounding is half up: ``round_k(v) = (v + 2**(k-1)) >> k``.
+
+3.1 CIC decimator
+-----------------
+
+Channel c's input x[n] is +1 for a bit of 1 and -1 for a bit of 0, with
+x[4t + i] = mod_bits[4c + i] sampled at edge t (interface specification,
+Section 2), and x[n] = -1 for n < 0. The CIC of order 4 and rate 8 is the
+FIR filter h = (1 + z^-1 + ... + z^-7)^4 of 29 taps followed by
+decimation by 8:
+
+  y[m] = sum over k = 0 .. 28 of h[k] * x[8m + 7 - k]
+
+Table 2. CIC impulse response h[0] to h[14] (h is symmetric, h[28 - k] = h[k]).
+
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+1     4     10    20    35    56    84    120   161   204   246   284   315   336   344
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The gain is 8^4 = 4096, so y lies in -4096 .. 4096 and fits 14 bits. With
+bits b in {0, 1}, y = 2 * (h convolved with b) - 4096, so an
+integrator-comb or a polyphase form on the bits, with every register
+cleared to 0 at reset, gives exactly these values.
+
+3.2 DC remover
+--------------
+
+The DC remover of channel c takes s[m] = 4 * y[m] and keeps an estimate M
+with 16 fraction bits, M[0] = 0:
+
+  d[m] = sat16(s[m] - (M[m] >> 16))      (CONTROL.dc_bypass = 0)
+
+  d[m] = s[m]                            (CONTROL.dc_bypass = 1)
+
+  M[m + 1] = M[m] + ((s[m] * 65536 - M[m]) >> k)
+
+k is DC_SHIFT (0 to 15). M is updated in both settings and stays within
+-2^30 .. 2^30, so 32 bits hold it. A change of k or of dc_bypass applies
+from the next sample that the DC remover takes.
+
+3.3 Halfband decimators
+-----------------------
+
+Both halfbands are symmetric FIR filters with coefficients scaled by
+2^16 that sum to exactly 65536, so the DC gain is 1. Channel c's outputs
+are
+
+  e[p] = sat16(round_16(sum over k = 0 .. 10 of a[k] * d[2p + 1 - k]))
+
+  f[j] = sat16(round_16(sum over k = 0 .. 30 of b[k] * e[2j + 1 - k]))
+
+with d[m] = 0 for m < 0 and e[p] = 0 for p < 0. f[j] is channel c's
+sample in slot j.
+
+Table 3. Halfband coefficients, first half (the second half mirrors it).
+
+==========  =====================================================================
+filter      coefficients k = 0 to centre
+==========  =====================================================================
+a (11)      543, 0, -3613, 0, 19454, 32768
+b (31)      -20, 0, 95, 0, -288, 0, 697, 0, -1475, 0, 2939, 0, -6140, 0, 20576, 32768
+==========  =====================================================================
+
+The coefficients were fitted by least squares for a passband of 0 to
+5.25 MHz and quantized. Table 4 gives the response of the quantized
+coefficients, computed by the model's ``filters`` command (model/rx_model.py).
+
+Table 4. Halfband response.
+
+==========  ==========  ==========  ============  ==================  ================
+filter      fs in       passband    ripple        alias band          rejection
+==========  ==========  ==========  ============  ==================  ================
+a           60 MS/s     0-5.25 MHz  0.004 dB      24.75-30 MHz        66.8 dB
+b           30 MS/s     0-5.25 MHz  0.003 dB      9.75-15 MHz         71.0 dB
+==========  ==========  ==========  ============  ==================  ================
+
+3.4 Gate and window
+-------------------
+
+Slot j carries f[j] of every channel. The gate chooses the slots of each
+pass (interface specification, Section 5). The window multiplier takes
+sample n of the pass (n = 0 .. 255) and window coefficient w[n], an
+unsigned 16-bit value that stands for w[n] / 65536:
+
+  u[n] = round_16(f[j0 + n] * w[n])
+
+|u| never exceeds |f|, so u needs no saturation. A flush frame has
+u[n] = 0 for every n.
+
+3.5 FFT
+-------
+
+Each channel's frame u[0 .. 255] is transformed as a radix-2\ :sup:`2`
+decimation-in-frequency FFT in eight stages. The values are complex, with
+16-bit real and imaginary parts; the input has imaginary part 0. The frame
+is an array A of 256 values, A[i] = u[i]. Stage s (s = 1 .. 8) works on
+blocks of 2^(9 - s) values. In each block of length 2L, value i of the
+first half and value i + L pair up, and
+
+  A[i]     = q_s(A[i] + t)
+
+  A[i + L] = q_s(A[i] - t)
+
+where t = A[i + L] for odd s. For even s, t = A[i + L] if the block lies
+in the first half of the preceding odd stage's block, and
+t = -j * A[i + L] otherwise (-j * (x + jy) = y - jx), computed without
+loss. q_s rounds and saturates each part: q_s(v) = sat16(round_1(v)) if
+bit s - 1 of FFT_SCALE is set, and sat16(v) otherwise.
+
+After stages 2, 4 and 6 every value is multiplied by a twiddle factor.
+For a value at index i, take r = i mod 2^(10 - s), the index inside the
+block of the pair of stages that just ended (length N = 2^(10 - s), so 256,
+64 and 16), and split it as r = (N/2) k1 + (N/4) k2 + n with n < N/4. The
+factor is W[e] with e = (256 / N) * n * (k1 + 2 k2), and
+
+  W[e] = (floor(16384 cos(2 pi e / 256) + 0.5), floor(-16384 sin(2 pi e / 256) + 0.5))
+
+  re' = sat16(round_14(re * Wr - im * Wi))
+
+  im' = sat16(round_14(re * Wi + im * Wr))
+
+After stage 8, A[i] holds bin bitrev8(i), where bitrev8 reverses the eight
+bits of i. Every saturation in a butterfly or a twiddle multiplication sets
+the sticky flag STATUS[0]. With the default FFT_SCALE of 0xFF no butterfly
+can saturate, and only the twiddle multiplication and the -j rotation of
+-32768 can.
+
+3.6 Bins and cube words
+-----------------------
+
+The FFT emits A[0 .. 255] of each channel in index order, so index i
+carries bin bitrev8(i). The bin selector keeps the even indices, which are
+bins 0 to 127. Indices 4m and 4m + 2 carry bins b = bitrev6(m) and b + 64.
+The cube writer packs them into one word, bin b in bits 31:0 and bin b + 64
+in bits 63:32, each with the real part in its low 16 bits, and writes it at
+cube address {chirp, channel, b}.
+
+4 Chirp gate and frames
+=======================
+
+The gate keeps a slot counter that the front end's slot timing drives, a
+running item (a pass or a flush, with its last slot), at most one accepted
+pass waiting for its first slot, a flush request and the chirp index. Its
+rules are those of the interface specification, Section 5. They settle the
+cases below.
+
+- A strobe whose first slot falls after the running pass is accepted
+  while that pass runs, so back-to-back chirps leave no gap. The skip
+  counts down while the earlier pass runs.
+- A pass counts as busy from its strobe: a strobe during another pass's
+  skip is refused, and so are strobes while a flush or a BIST run waits.
+- A strobe during a flush is accepted when its first slot falls after the
+  flush's last slot, so the next frame's first strobe at the minimum gap
+  is taken at every slot phase.
+- A refused strobe still advances the chirp index, so the frame stays in
+  step, and a refusal of the frame's last chirp still requests the flush.
+- A flush command or a BIST run waits for the running and waiting passes.
+
+The gate's counter compare and window-address update close in one cycle,
+and a strobe is decided at the third edge after it is sampled (interface
+specification, Section 5).
+
+Every FFT frame carries a valid bit and a chirp index through the FFT. A
+pass's frame is valid, a flush frame is not, and reset and BIST clear every
+frame's valid bit. The cube writer writes only valid frames. So the
+flush's own zero frame, pushed out by the next frame's first pass, never
+overwrites chirp 0, and nothing left in the delay lines after reset or BIST
+reaches the cube.
+
+The FFT's delay lines and frame counters advance only on samples, so the
+bins of a frame leave the FFT while the next frame enters it. The
+arithmetic between the delay lines carries a valid bit and drains on its
+own.
+
+5 Cube and reader
+=================
+
+Chirp c goes to bank c mod 8, and its CHANNELS x 64 words land there at
+one word in 8 cycles on average. A read request passes a request register,
+the bank's SRAM, the read register beside the bank's pins and the output
+queue with its port register, four edges in all. A write has priority at
+its bank: the cube writer announces each write two cycles ahead, a read
+that would meet it is held in the request register for one cycle, and
+cube_req_ready is low in that cycle. The output queue holds every read in
+flight, and cube_req_ready is low whenever it could not.
+
+6 Control and test
+==================
+
+6.1 Link, registers and responses
+---------------------------------
+
+The link parses packets, checks the header, performs register and window
+accesses and passes the response words to a response queue. Window
+accesses use the window SRAM in cycles that the gate does not. The gate
+announces its read one cycle ahead, and the link lowers cfg_ready for the
+cycle in which a window data word would meet it.
+
+6.2 Clock gating and scan
+-------------------------
+
+Every clock gate is the wrapper clock_gate around sg13g2_slgcp_1, whose
+test enable is scan_en. These functions have their own enables: each CIC
+and DC remover pair, each halfband, the gate and window, the FFT, the cube
+writer, the cube reader, the register file and the BIST logic. A function
+that spans several clock ribs gets one gate in each rib with the same
+enable, so that no gated tree crosses the block. Scan uses sg13g2_sdfrbpq
+flops in eight balanced clk chains and one tck chain. test_mode bypasses
+the reset synchronizers and holds every SRAM's functional and BIST enables
+low.
+
+6.3 BIST and its handshake
+--------------------------
+
+The BIST controller on clk applies March C- (up w0; up r0 w1; up r1 w0;
+down r0 w1; down r1 w0; any r0) over 512 addresses to port A of every
+selected macro and then to port B of the two-port macros. Collars beside
+the macros ignore addresses beyond a 256-word macro, drive its BIST pins
+and compare its registered read data into a sticky fail bit. Each change
+of a BIST enable is wrapped as idle, raise, idle, March, idle, lower,
+idle, with both memory enables low in the idle and change cycles, at the
+start, at the end and at the turn from port A to port B. Each SRAM wrapper
+asserts this rule.
+
+The run request crosses from tck to clk through a two-flop synchronizer as
+a four-phase handshake. Both synchronizer stages and the edge register
+reset to 1, so a request that is high after rst_n gives no rising edge. A
+run starts only on a rising edge of the synchronized request, which also
+captures the mask into clk registers. If the synchronized request falls
+before done, the run is aborted through the idle cycles, and a new request
+is taken only after that. done and busy return to tck through two-flop
+synchronizers. The tck side captures the fail bits when its synchronized
+done rises and holds them, with done, until trst_n or the next rising
+request.
+
+7 Implementation
+================
+
+7.1 Units and streams
+---------------------
+
+The RTL has one module a file. The units connect by the streams of Table
+5, each a set of registered signals valid in the cycle that its valid bit
+is high.
+
+Table 5. Internal streams.
+
+=====================  ============================  =====================================
+from, to               signals                       timing
+=====================  ============================  =====================================
+sample_front_end,      slot_valid, slot_channel,     channel c of slot j is taken by the
+chirp_gate             slot_sample[15:0]             gate at edge 8j + 63 + 2c
+chirp_gate,            gate_valid, gate_channel,     one sample per 2 cycles at most;
+window_multiplier      gate_sample, gate_index[7:0], frames are whole, indices 0 .. 255
+                       gate_frame_valid,             in order, channels interleaved
+                       gate_frame_chirp[4:0]
+window_multiplier,     win_valid, win_channel,       as above, windowed
+fft                    win_sample, win_index,
+                       win_frame_valid,
+                       win_frame_chirp
+fft, bin_selector      fft_valid, fft_channel,       index order, channels interleaved,
+                       fft_index[7:0], fft_real,     with the frame's tags
+                       fft_imag, fft_frame_valid,
+                       fft_frame_chirp
+=====================  ============================  =====================================
+
+Every SRAM, clock gate, reset synchronizer and two-flop synchronizer is
+used through a wrapper: sram_single_port, sram_two_port (each with its
+macro, the read registers beside its pins and its BIST collars),
+clock_gate, reset_sync and sync_bit. An SRAM's read data is available two
+edges after the edge that takes the read. The two-port FFT delay lines
+write on port A and read on port B, and never read and write one address
+in the same cycle.
