@@ -336,3 +336,124 @@ clock_gate, reset_sync and sync_bit. An SRAM's read data is available two
 edges after the edge that takes the read. The two-port FFT delay lines
 write on port A and read on port B, and never read and write one address
 in the same cycle.
+
+8 Floorplan
+===========
+
+The outline is a rectangle twice as wide as it is tall, sized for 53%
+utilization of the core by cells and macros. Table 6 gives the macro
+areas from the kit's LEF views.
+
+Table 6. Macro areas.
+
+==================================  =====  ===================  ============
+macro                               count  size (um)            area (mm2)
+==================================  =====  ===================  ============
+RM_IHPSG13_1P_512x64_c2_bm_bist     8      784.48 x 191.34      1.2008
+RM_IHPSG13_2P_512x32_c2_bm_bist     1      685.49 x 219.77      0.1507
+RM_IHPSG13_2P_256x32_c2_bm_bist     3      702.83 x 136.97      0.2888
+RM_IHPSG13_1P_256x16_c2_bm_bist     1      236.80 x 118.78      0.0281
+total                               13                          1.6684
+==================================  =====  ===================  ============
+
+With a core area A = (1.668 mm2 + cell area) / 0.53 and A = 2h x h, an
+estimated 0.55 to 0.75 mm2 of placed cells gives a core of 4.19 to
+4.56 mm2, 2,894 to 3,020 um wide and 1,447 to 1,510 um tall. The flow
+computes the outline from the synthesized cell area in the same way.
+
+Metal5 is the only signal layer over the macros and it runs east to west,
+so a north-south signal cannot cross a macro. The twelve large SRAMs are
+therefore turned 90 degrees and stand in one row of facing pairs across
+the upper core. Their pins face a vertical channel inside each pair, and
+each channel runs from the logic band below to the north strip above, so
+read data travels straight up a channel to the north pins. The window SRAM
+is turned as well, so every macro's Metal4 supply bars run east to west.
+
+Table 7. Floorplan regions.
+
+==============  =============================================  ==========================================
+region          place                                          contents
+==============  =============================================  ==========================================
+bank row        upper core, eight banks of 191 x 784 um in     per pair: write and read registers at the
+                four facing pairs, channels of 90 um, seams    pins, bank arbitration, BIST collars
+                of 20 um
+FFT row         east of the banks: the 512x32 and one 256x32   the delay lines' SRAM-side registers
+                around one channel, two 256x32 around          only
+                another, channels of 70 um
+north strip     full width, about 110 um tall                  cube request, read mux and output queue
+                                                               under the cube pins; link, registers and
+                                                               responses under the link pins; the strobe
+                                                               register at the east end
+south band      lower core, about 500 um tall, west to east    TDR, BIST controller and tck tree by the
+                                                               west pins; CIC and DC removers over the
+                                                               modulator pins; halfbands, gate and window
+                                                               SRAM; FFT arithmetic and bin selector under
+                                                               the FFT row; cube writer along the top
+==============  =============================================  ==========================================
+
+The macro row is 1,531 + 631 um of macros, 4 x 90 + 2 x 70 um of channels
+and 5 x 20 um of seams, 2,761 um in all, which fits the smallest core
+width above. Halos are 10 um on the channel side of a macro. Each SRAM's
+read data is registered within about 50 um of its pins.
+
+9 Clock and power
+=================
+
+clk enters at the south edge beside the modulator pins. A spine runs east
+to west along the top of the south band, and a rib rises in each channel,
+to the north strip and to the west end of the south band. The spine and
+ribs are placed buffers on a non-default rule of double width and
+spacing. The tree builder builds the leaf trees under each rib to one
+insertion-delay target. Leaves that hang from the spine near the root, the
+modulator registers first, are padded to that target, so that the port
+registers at the north and south edges stay within sign-off's port skew of
+500 ps. SRAM clock pins may be tapped early from their rib for the read
+path (Section 10). tck has its own small tree at the west end of the south
+band.
+
+The block grid has Metal1 rails, Metal5 straps running east to west over
+the cell areas and TopMetal1 straps running north to south over the whole
+core. The turned SRAMs' Metal4 supply bars run east to west, so the
+TopMetal1 straps cross them and connect through stacked vias. A macro's
+VDD bars are full length only in a strip 38.8 um (one port) or 47 um (two
+ports) wide along its pin edge, so a TopMetal1 VDD strap lies over that
+strip of every macro. No Metal5 strap lies over a macro. TopMetal2 belongs
+to the chip and is not drawn. The chip feeds each rail at five taps spread
+evenly across the width, and the sign-off run uses these taps as its
+sources.
+
+10 Budgets
+==========
+
+The worst path is an SRAM read. At the slow corner the 512-word macros give
+data 6.4 to 6.6 ns after the clock. With 0.25 ns of uncertainty and a 5%
+late derate (0.33 ns on 6.6 ns), 8.333 - 0.25 - 6.93 = 1.15 ns remains for
+the wire to the capture register and its setup. Read data is therefore
+registered beside the pins, and the SRAM clock may be advanced by up to
+0.4 ns. Address and data inputs have negative setup at the macro, so they
+tolerate the early clock.
+
+A north port has 8.333 - 3.3 - 0.25 = 4.78 ns inside the block and a south
+input 8.333 - 4.2 - 0.25 = 3.88 ns, so every such port is registered in
+the strip or band beside it. The strobe is registered at its pin and once
+more on the way south, and the gate decides in the third cycle. A cube
+read takes four edges: request register, SRAM, read register at the pins,
+and output queue and port register in the north strip. The CIC and
+halfband adder trees and the window and twiddle multipliers are pipelined
+so that no path needs more than about 6.5 ns at placement, which leaves
+room for the scan mux, clock gating and derates.
+
+The IR limit is 2% of the supply at 1.25 times the sustained load. Drop
+scales with current, so the limit is 2% / 1.25 = 1.6% at the workload's
+own power, which the sign-off run measures. Current density in every grid
+segment and via at 1.25 times the workload current stays under half of
+the technology LEF's DC limit, and so does the clock spine's and ribs'
+average current.
+
+11 Verification
+===============
+
+The bit-exact reference model (doc/model.rst) writes the cases that the
+self-checking testbench reads. The testbench (doc/verification.rst) models
+the 1149.1 TAP controller and drives the TDR from TMS sequences. Its
+workload run prints FIGURE chirp_cycles and FIGURE chirp_bins.

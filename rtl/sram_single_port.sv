@@ -32,6 +32,7 @@ module sram_single_port #(
   logic                 pin_mem_en;
   logic                 pin_bist_mem_en;
   logic [DATA_BITS-1:0] macro_dout;
+  logic                 any_access;
 
   // test mode holds every enable low
   assign pin_bist_en     = collar_bist_en && !test_mode;
@@ -120,12 +121,19 @@ module sram_single_port #(
   );
 
   // BIST enable changes only with idle cycles on both sides of it
-  property bist_enable_idle;
+  assign any_access = pin_mem_en || pin_bist_mem_en;
+
+  property bist_enable_idle_now;
     @(posedge clk) disable iff (!rst_n)
-      (pin_bist_en != $past(pin_bist_en)) |->
-        !(pin_mem_en || pin_bist_mem_en) && !$past(pin_mem_en || pin_bist_mem_en) ##1 !(pin_mem_en || pin_bist_mem_en);
+      (pin_bist_en != $past(pin_bist_en)) |-> (any_access == 1'b0 && $past(any_access) == 1'b0);
   endproperty
 
-  assert property (bist_enable_idle) else $error("BIST enable changed next to a memory access");
+  property bist_enable_idle_after;
+    @(posedge clk) disable iff (!rst_n)
+      ($past(pin_bist_en) != $past(pin_bist_en, 2)) |-> (any_access == 1'b0);
+  endproperty
+
+  assert property (bist_enable_idle_now) else $error("BIST enable changed next to a memory access");
+  assert property (bist_enable_idle_after) else $error("memory access right after a BIST enable change");
 
 endmodule

@@ -201,12 +201,19 @@ module sram_two_port #(
   // BIST enables change only with idle cycles on both sides of them
   assign any_access = a_pin_mem_en || a_pin_bist_mem_en || b_pin_mem_en || b_pin_bist_mem_en;
 
-  property bist_enable_idle;
+  property bist_enable_idle_now;
     @(posedge clk) disable iff (!rst_n)
-      (a_pin_bist_en != $past(a_pin_bist_en) || b_pin_bist_en != $past(b_pin_bist_en)) |->
-        !any_access && !$past(any_access) ##1 !any_access;
+      ((a_pin_bist_en != $past(a_pin_bist_en)) || (b_pin_bist_en != $past(b_pin_bist_en))) |->
+        (any_access == 1'b0 && $past(any_access) == 1'b0);
   endproperty
 
-  assert property (bist_enable_idle) else $error("BIST enable changed next to a memory access");
+  property bist_enable_idle_after;
+    @(posedge clk) disable iff (!rst_n)
+      (($past(a_pin_bist_en) != $past(a_pin_bist_en, 2)) || ($past(b_pin_bist_en) != $past(b_pin_bist_en, 2))) |->
+        (any_access == 1'b0);
+  endproperty
+
+  assert property (bist_enable_idle_now) else $error("BIST enable changed next to a memory access");
+  assert property (bist_enable_idle_after) else $error("memory access right after a BIST enable change");
 
 endmodule
