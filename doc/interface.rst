@@ -242,18 +242,27 @@ strobe is counted in ACCEPTED.
 
 **Frames and flushes.** FRAME gives the chirps per frame. After the strobe
 with the frame's last chirp index is decided, accepted or not, a flush is
-requested and the index returns to 0. A flush feeds one frame of zero
-samples into the FFT, one slot at a time, to push the last chirp's bins
-out. It starts at the first slot after every accepted pass has ended, and
-at once when none is running or waiting. Writing 1 to CONTROL.flush
-requests the same flush and sets the chirp index to 0. A flush request
-while a flush is waiting or running is ignored. Flush frames are never
-written to the cube.
+requested and the index returns to 0. The automatic request is made at
+the decision edge of that strobe. A flush feeds one frame of zero samples
+into the FFT, one slot at a time, to push the last chirp's bins out. Its
+first slot is the later of the first slot that starts after the request's
+edge and the slot after the last slot of every accepted pass and running
+flush. Writing 1 to CONTROL.flush requests the same flush, at the edge
+that writes the register, and sets the chirp index to 0. A flush request
+is ignored while a flush is waiting, and while a flush is running with no
+accepted pass waiting behind it. So the last chirp of a frame that was
+accepted during the previous frame's flush gets a flush of its own. Flush
+frames are never written to the cube.
+
+A pass or flush is waiting at an edge d while its first slot starts after
+d, and running from the edge at which its first slot starts until the edge
+at which the slot after its last slot starts. The end of a pass is that
+last edge.
 
 **Frame gap.** The Doppler engine reads a frame between frames, and chirp
 c of the next frame overwrites chirp c. The sequencer leaves at least
-4,352 cycles between the end of a frame's last pass and the first slot of
-the next frame's first pass. The flush takes the first 2,048 of them, and
+4,352 cycles (544 slots) between the end of a frame's last pass and the
+first slot of the next frame's first pass. The flush takes the first 2,048 of them, and
 a whole cube read takes 4,096 cycles after the last chirp's cube_wr_done.
 
 **Sustained workload.** With strobes every 2,048 cycles and S = 0 the

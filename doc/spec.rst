@@ -186,9 +186,10 @@ factor is W[e] with e = (256 / N) * n * (k1 + 2 k2), and
 
 After stage 8, A[i] holds bin bitrev8(i), where bitrev8 reverses the eight
 bits of i. Every saturation in a butterfly or a twiddle multiplication sets
-the sticky flag STATUS[0]. With the default FFT_SCALE of 0xFF no butterfly
-can saturate, and only the twiddle multiplication and the -j rotation of
--32768 can.
+the sticky flag STATUS[0]. With the default FFT_SCALE of 0xFF a halving
+butterfly saturates only when a part of its sum reaches 65535, as
+32767 - (-32768) does, and the twiddle multiplication can saturate when a
+value's magnitude exceeds 32767.
 
 3.6 Bins and cube words
 -----------------------
@@ -220,10 +221,13 @@ cases below.
 - A refused strobe still advances the chirp index, so the frame stays in
   step, and a refusal of the frame's last chirp still requests the flush.
 - A flush command or a BIST run waits for the running and waiting passes.
+- A flush request is ignored while another flush waits, or runs with no
+  accepted pass behind it. A frame's last chirp accepted during the
+  previous flush thus gets its own flush.
 
 The gate's counter compare and window-address update close in one cycle,
-and a strobe is decided at the third edge after it is sampled (interface
-specification, Section 5).
+and a strobe sampled high at edge t is decided at edge t + 2, the third
+edge that sees it (interface specification, Section 5).
 
 Every FFT frame carries a valid bit and a chirp index through the FFT. A
 pass's frame is valid, a flush frame is not, and reset and BIST clear every
