@@ -100,8 +100,10 @@ with 16 fraction bits, M[0] = 0:
   M[m + 1] = M[m] + ((s[m] * 65536 - M[m]) >> k)
 
 k is DC_SHIFT (0 to 15). M is updated in both settings and stays within
--2^30 .. 2^30, so 32 bits hold it. A change of k or of dc_bypass applies
-from the next sample that the DC remover takes.
+-2^30 .. 2^30, so 32 bits hold it. Channel c's sample m uses k and
+dc_bypass as they stand at edge 2m + 4 + c. With the sample's own value
+limited as above, the saturation of d can never act, and it is kept only
+as the definition's guard.
 
 3.3 Halfband decimators
 -----------------------
@@ -185,8 +187,9 @@ factor is W[e] with e = (256 / N) * n * (k1 + 2 k2), and
   im' = sat16(round_14(re * Wi + im * Wr))
 
 After stage 8, A[i] holds bin bitrev8(i), where bitrev8 reverses the eight
-bits of i. Every saturation in a butterfly or a twiddle multiplication sets
-the sticky flag STATUS[0]. With the default FFT_SCALE of 0xFF a halving
+bits of i. Every saturation in a butterfly or a twiddle multiplication of a
+valid frame sets the sticky flag STATUS[0]; values left in the delay lines
+by reset or BIST belong to invalid frames and set nothing. With the default FFT_SCALE of 0xFF a halving
 butterfly saturates only when a part of its sum reaches 65535, as
 32767 - (-32768) does, and the twiddle multiplication can saturate when a
 value's magnitude exceeds 32767.
