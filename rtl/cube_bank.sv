@@ -23,24 +23,24 @@ module cube_bank (
   logic        pin_write_valid;
   logic [8:0]  pin_write_address;
   logic [63:0] pin_write_data;
-  logic        pin_read_valid;
-  logic [8:0]  pin_read_address;
+  logic        wait_valid;
+  logic [8:0]  wait_address;
   logic        read_waits;
   logic        sram_read;
   logic        sram_mem_en;
   logic [8:0]  sram_address;
 
   // pin registers
-  // The address and data registers load on every edge of their gated
-  // clocks, and the request holds its address while a read waits, so
-  // only the valid bits need the free-running clock.
+  // The write address and data load on every edge of their gated clock.
+  // A read comes straight from the request register in the north strip,
+  // so only a read that meets a write is held here, for one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_write_valid <= 1'b0;
-      pin_read_valid  <= 1'b0;
+      wait_valid      <= 1'b0;
     end else begin
       pin_write_valid <= write_valid;
-      pin_read_valid  <= read_valid || read_waits;
+      wait_valid      <= read_waits;
     end
   end
 
@@ -56,17 +56,17 @@ module cube_bank (
 
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_read_address <= 9'd0;
-    end else begin
-      pin_read_address <= read_address;
+      wait_address <= 9'd0;
+    end else if (read_waits) begin
+      wait_address <= read_address;
     end
   end
 
   // write priority
-  assign read_waits   = pin_read_valid && pin_write_valid;
-  assign sram_read    = pin_read_valid && !pin_write_valid;
+  assign read_waits   = read_valid && pin_write_valid;
+  assign sram_read    = (read_valid || wait_valid) && !pin_write_valid;
   assign sram_mem_en  = pin_write_valid || sram_read;
-  assign sram_address = pin_write_valid ? pin_write_address : pin_read_address;
+  assign sram_address = pin_write_valid ? pin_write_address : (wait_valid ? wait_address : read_address);
 
   sram_single_port #(
     .ADDR_BITS (9),
@@ -90,14 +90,14 @@ module cube_bank (
   // a read never meets two writes
   property single_wait;
     @(posedge clk) disable iff (!rst_n)
-      read_waits |=> !read_waits;
+      wait_valid |-> !pin_write_valid;
   endproperty
 
   assert property (single_wait) else $error("cube read waited twice");
 
   property no_request_while_waiting;
     @(posedge clk) disable iff (!rst_n)
-      read_waits |-> !read_valid;
+      wait_valid |-> !read_valid;
   endproperty
 
   assert property (no_request_while_waiting) else $error("cube read request met a waiting read");

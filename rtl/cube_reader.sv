@@ -28,9 +28,9 @@ module cube_reader #(
   localparam int CHANNEL_BITS = (CHANNELS > 2) ? 2 : 1;
   localparam int BANK_LSB     = 6 + CHANNEL_BITS;
 
-  // At one read a cycle, five words are owned after every edge, four in
-  // flight and one at the port. Ready must still admit a sixth, which the
-  // port and five queue entries can hold should cube_rd_ready fall.
+  // At one read a cycle, four words are owned after every edge, three in
+  // flight and one at the port. Ready admits up to six, which the port
+  // and five queue entries can hold should cube_rd_ready fall.
   localparam int QUEUE_DEPTH = 5;
 
   logic              reader_clk;
@@ -41,8 +41,10 @@ module cube_reader #(
   logic [2:0]        owned;
   logic [2:0]        owned_next;
   logic              request_conflict;
-  logic              flight_valid [1:3];
-  logic [7:0]        flight_bank [1:3];
+  logic              announced_valid;
+  logic [2:0]        announced_bank;
+  logic              flight_valid [1:2];
+  logic [7:0]        flight_bank [1:2];
   logic              flight_waits;
   logic              land_valid;
   logic [63:0]       land_data;
@@ -61,9 +63,10 @@ module cube_reader #(
   assign take         = cube_rd_valid && cube_rd_ready;
   assign request_bank = cube_req_addr[BANK_LSB+2:BANK_LSB];
 
-  // A read accepted now meets a write in its bank when that write was
-  // announced in this cycle, and then waits one cycle at the bank.
-  assign conflict_next = accept && announce_valid && (announce_bank == request_bank);
+  // A read accepted now reaches its bank's SRAM in the next cycle, with
+  // the write announced in the cycle before this one. It then waits one
+  // cycle at the bank.
+  assign conflict_next = accept && announced_valid && (announced_bank == request_bank);
 
   // words owned, from acceptance until taken at the port
   always_comb begin
@@ -83,6 +86,8 @@ module cube_reader #(
       request_select   <= 8'd0;
       request_address  <= 9'd0;
       request_conflict <= 1'b0;
+      announced_valid  <= 1'b0;
+      announced_bank   <= 3'd0;
       reader_enable    <= 1'b0;
       cube_idle        <= 1'b1;
     end else begin
@@ -90,12 +95,14 @@ module cube_reader #(
       owned            <= owned_next;
       request_select   <= '0;
       request_conflict <= conflict_next;
+      announced_valid  <= announce_valid;
+      announced_bank   <= announce_bank;
       if (accept) begin
         request_select[request_bank] <= 1'b1;
         request_address              <= {cube_req_addr[11:BANK_LSB+3], cube_req_addr[BANK_LSB-1:0]};
       end
       reader_enable <= owned_next != 3'd0;
-      cube_idle     <= !(accept || (request_select != 8'd0) || flight_valid[1] || flight_valid[2] || flight_valid[3] || write_pending);
+      cube_idle     <= !(accept || (request_select != 8'd0) || flight_valid[1] || flight_valid[2] || write_pending);
     end
   end
 
@@ -108,11 +115,11 @@ module cube_reader #(
   );
 
   // reads in flight
-  // Stage 1 mirrors the bank's pin register, stage 2 the SRAM access
-  // and stage 3 the read register beside the bank.
+  // Stage 1 mirrors the SRAM access, which a conflict holds for one
+  // cycle, and stage 2 the read register beside the bank.
   always_ff @(posedge reader_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= 3; stage++) begin
+      for (int stage = 1; stage <= 2; stage++) begin
         flight_valid[stage] <= 1'b0;
         flight_bank[stage]  <= 8'd0;
       end
@@ -127,8 +134,6 @@ module cube_reader #(
       end
       flight_valid[2] <= flight_valid[1] && !flight_waits;
       flight_bank[2]  <= flight_bank[1];
-      flight_valid[3] <= flight_valid[2];
-      flight_bank[3]  <= flight_bank[2];
     end
   end
 
@@ -136,13 +141,13 @@ module cube_reader #(
   always_comb begin
     land_data = 64'd0;
     for (int bank = 0; bank < 8; bank++) begin
-      if (flight_bank[3][bank]) begin
+      if (flight_bank[2][bank]) begin
         land_data = land_data | bank_read_data[bank];
       end
     end
   end
 
-  assign land_valid = flight_valid[3];
+  assign land_valid = flight_valid[2];
 
   // output queue and port
   // Every landing word is written at the tail, which is free unless the

@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------
+# flow.mk: synthesis, placement and their checks
+# ----------------------------------------------------------------------
+
+PROJECT_DIR := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))))
+
+CHANNELS ?= 4
+THREADS  ?= 8
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+# RTL in the order that design.json lists it
+ifeq ($(origin RTL_FILES),undefined)
+ifneq ($(wildcard $(PROJECT_DIR)/design.json),)
+RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+endif
+endif
+
+SDC      := $(PROJECT_DIR)/flow/constraints/rx_dfe.sdc
+PIN_FILE := $(PROJECT_DIR)/flow/pins/rx_dfe.pins
+
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS          = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+                 RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEF       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+LEFS           = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+SLOW_LIBS      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+EQUIV_LIB      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_MODELS    = $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
+DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# ----------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------
+
+BUILD_DIR      ?= $(PROJECT_DIR)/build/rx_dfe
+SYNTH_DIR       = $(BUILD_DIR)/synth
+PLACED_DIR      = $(BUILD_DIR)/placed
+REPORT_DIR      = $(BUILD_DIR)/reports
+LAYOUT_RESULTS  = $(BUILD_DIR)/layout/results/ihp-sg13g2/rx_dfe/base
+PLACED_DEF      = $(PLACED_DIR)/rx_dfe.def
+
+export PLACED_DIR
+export PLACED_REPORT_DIR = $(REPORT_DIR)
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+.PHONY: synth synth-sizes
+
+synth: $(SYNTH_DIR)/rx_dfe.v
+
+$(SYNTH_DIR)/rx_dfe.v: $(RTL_FILES) $(SDC) $(PROJECT_DIR)/tools/synthesis.tcl
+	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL"; exit 1; }
+	$(call synthesize,$(SYNTH_DIR),$(CHANNELS))
+
+# cells by unit at four and two channels
+synth-sizes:
+	$(call synthesize,$(BUILD_DIR)/synth_channels4,4)
+	$(call synthesize,$(BUILD_DIR)/synth_channels2,2)
+	@for channels in 4 2; do \
+	  echo "CHANNELS = $$channels"; \
+	  cat $(BUILD_DIR)/synth_channels$$channels/cells_by_unit.rpt; \
+	done
+
+# ----------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------
+
+.PHONY: place place-check place-equiv place-picture early
+
+LAYOUT_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl make_tracks.tcl fastroute.tcl scan_swap.tcl \
+                   macros.tcl pins.tcl tapcell.tcl pdn.tcl check_supply.tcl scan_stitch.tcl placed.tcl)
+
+# The stock flow starts from the synthesized netlist and the constraints.
+$(PLACED_DEF): $(SYNTH_DIR)/rx_dfe.v $(SDC) $(PIN_FILE) $(LAYOUT_SCRIPTS)
+	rm -rf $(BUILD_DIR)/layout $(PLACED_DIR)
+	mkdir -p $(LAYOUT_RESULTS) $(REPORT_DIR)
+	cp $(SYNTH_DIR)/rx_dfe.v $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) place
+
+# Every mode is read on the placed layout. An endpoint fails only if no
+# signoff mode times it.
+$(REPORT_DIR)/placed.checked: $(PLACED_DEF) $(PROJECT_DIR)/flow/check_placed.tcl $(PROJECT_DIR)/flow/check_untimed.tcl
+	for mode in layout func shift bist; do \
+	  env $$( [ $$mode = layout ] || echo SIGNOFF_MODE=$$mode ) \
+	    CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_DEF=$(PLACED_DEF) SDC_FILE=$(SDC) \
+	    CHECK_UNTIMED=$(REPORT_DIR)/untimed_$$mode.txt \
+	    $(LAYOUT_SCRIPT) $(PROJECT_DIR)/flow/check_placed.tcl > $(REPORT_DIR)/check_placed_$$mode.log 2>&1 \
+	    || { tail -n 30 $(REPORT_DIR)/check_placed_$$mode.log; exit 1; }; \
+	  tail -n 1 $(REPORT_DIR)/check_placed_$$mode.log; \
+	done
+	tclsh $(PROJECT_DIR)/flow/check_untimed.tcl $(foreach mode,func shift bist,$(REPORT_DIR)/untimed_$(mode).txt)
+	touch $@
+
+place: $(REPORT_DIR)/placed.checked
+
+# floorplan and scan targets, on the placed layout and on a bad copy
+place-check: $(PLACED_DEF)
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACED_DEF) --pins $(PIN_FILE) \
+	  --routing $(PROJECT_DIR)/flow/fastroute.tcl $(addprefix --lef ,$(LEFS))
+	bash $(PROJECT_DIR)/tests/cases/floorplan_bad/make_bad_def.sh $(PLACED_DEF) $(REPORT_DIR)/floorplan_bad.def
+	! python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(REPORT_DIR)/floorplan_bad.def --pins $(PIN_FILE) \
+	  --routing $(PROJECT_DIR)/flow/fastroute.tcl $(addprefix --lef ,$(LEFS)) > $(REPORT_DIR)/floorplan_bad.log
+	grep -F "not turned 90 degrees" $(REPORT_DIR)/floorplan_bad.log
+
+# placed netlist against the RTL
+place-equiv: $(PLACED_DEF)
+	$(EQUIV_RUN) $(PLACED_DIR)/rx_dfe.v $(SYNTH_DIR)/stages $(BUILD_DIR)/equivalence $(CHANNELS) \
+	  $(EQUIV_LIB) "$(SRAM_MODELS)" $(RTL_FILES)
+
+place-picture: $(PLACED_DEF)
+	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(REPORT_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(REPORT_DIR)/picture.log; exit 1; }
+
+# constraints of every mode on the placed layout
+early: $(PLACED_DEF)
+	cd $(PROJECT_DIR) && signoff run signoff/rx_dfe.toml --early $(PLACED_DEF) --out $(BUILD_DIR)/early

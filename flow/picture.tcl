@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------
+# picture.tcl: placed layout as a PNG
+# ----------------------------------------------------------------------
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# cells, macros and pins without the supply grid
+save_image -width 1000 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(PICTURE_FILE)
