@@ -14,7 +14,8 @@ reviewers who had no part in it. They worked concrete cases through the
 plan and reported only faults that they could show. A second review of the
 plan added cases N1 to N4. Table 1 keeps each failing case, its severity,
 the fix now in the specification and the bench run or flow run that covers
-it. Bench runs are named by their +test plusarg (doc/verification.rst).
+it. Bench runs are named by their +test plusarg, as the rx_dfe Verification
+Plan, Section 2, lists them.
 Severity is high where the design would fail a requirement or sign-off,
 and medium where it would cost a redesign later.
 
@@ -85,5 +86,5 @@ N4     high      After trst_n in mid-run the old run went on A falling request a
 ========
 
 The cover named in Table 1 for R10 to R15 comes from the layout flow. The
-state of each run is given in the runs table (runs/README.rst) and the
-open items in signoff/pending.
+state of each run is given in the runs table of rx_dfe Runs and the open
+items in signoff/pending.

@@ -460,7 +460,8 @@ average current.
 11 Verification
 ===============
 
-The bit-exact reference model (doc/model.rst) writes the cases that the
-self-checking testbench reads. The testbench (doc/verification.rst) models
+The bit-exact reference model (rx_dfe Reference Model) writes the cases
+that the self-checking testbench reads. The testbench (rx_dfe Verification
+Plan) models
 the 1149.1 TAP controller and drives the TDR from TMS sequences. Its
 workload run prints FIGURE chirp_cycles and FIGURE chirp_bins.

@@ -1,0 +1,266 @@
+.. ----------------------------------------------------------------------
+.. verification.rst: test plan and runs of the testbench
+.. ----------------------------------------------------------------------
+
+======================================
+rx_dfe Verification Plan
+======================================
+
+1 Testbench
+===========
+
+The self-checking testbench rx_dfe_tb was written from the interface
+specification and the design specification alone. It holds the design once,
+as dut, with its default CHANNELS = 4, and drives it only at its ports. It
+reaches inside nothing, uses no DPI and writes no file. It runs in Verilator 5
+(--binary --timing) and in the team's simulator, in two or four states.
+
+The testbench consists of the files in Table 1.
+
+Table 1. Testbench files.
+
+=======================  ==========================================================
+file                     contents
+=======================  ==========================================================
+tb/rx_dfe_tb.sv          clocks, port engine, checks, test case reader and the runs
+tb/tap_controller.sv     model of the chip's IEEE 1149.1 TAP controller
+tb/run_bench.sh          builds the bench in build/bench/ and runs every run
+=======================  ==========================================================
+
+1.1 Clocks and timing reference
+-------------------------------
+
+clk takes its period from the plusarg +period_ns (8.333 ns by default) and
+tck runs at 20 MHz with its own phase. The bench counts clk edges from edge 0
+of the latest clk reset, as the interface specification, Section 2, defines
+it. Every rule with an edge number is checked against that count.
+
+Both resets fall just after time 0, before the first clock edge. During the
+first two clk edges of this power-up reset the bench holds scan_en high,
+which opens every clock gate. In a two-state simulator a register behind a
+closed gate whose reset net starts low sees no reset edge, and keeps its
+random start value. With the gates open each such register gets a clock
+edge while its reset is low, as its asynchronous reset would act in
+silicon. scan_en is low again well before rst_n rises.
+
+1.2 Port engine
+---------------
+
+One process drives every clk-side input at the falling edge of clk and books
+the transfers of the next rising edge. The runs place words, read requests
+and strobes in queues and act just after rising edges, so they never race
+the engine. The engine drives random data on cfg_data and cube_req_addr while
+their valid is low, and it can insert random gaps between words and random
+back-pressure on rsp_ready and cube_rd_ready.
+
+The bench drives the TDR only through TMS and TDI into the TAP controller
+model. The model has the 16 states of the standard, a 4-bit instruction
+register and a bypass register. It decodes Capture-DR, Shift-DR and Update-DR
+into tdr_capture, tdr_shift and tdr_update, and raises tdr_sel while the
+TDR's instruction (1000) is selected. Its reset is driven with trst_n, except
+where a run resets the block's tck domain alone while the TAP goes on
+shifting.
+
+1.3 Expected results
+--------------------
+
+The cube words of the five test cases come from the reference model
+(rx_dfe Reference Model). For its own passes the bench needs no model. A
+mod_bits pattern that repeats every word gives each CIC a constant output of
+4096 times the mean of its bits, which the halfbands pass exactly. With a
+constant window and dc_bypass set, every sample of a pass is then
+round_16(4 y w), and the FFT puts the whole frame into bin 0. Each stage
+doubles bin 0, halves it again where FFT_SCALE asks for it, and saturates it
+where it does not. Every other bin is 0. The bench uses the patterns of
+Table 2 and coefficients of 0x3FFF, 0x4000 or 0x4001, which give the same
+product for every level in the table. Its strobes come at least 400 cycles
+after a change of the pattern or of dc_bypass, because the filters still hold
+about 200 cycles of older input. The reference model gives the same words for
+such passes.
+
+Table 2. Constant-input patterns.
+
+==========  ===================  ====================================================
+pattern     mean by channel      use
+==========  ===================  ====================================================
+0x017F      1, 1/2, -1/2, -1     passes of known contents, FFT_SCALE, DC removal
+0xFE80      -1, -1/2, 1/2, 1     a second known content, the step of the DC remover
+0x1E7F      1, 1/2, 1/2, -1/2    a third known content after a reset
+==========  ===================  ====================================================
+
+With dc_bypass clear and a short DC_SHIFT, the DC remover settles to an
+output of 0 or 1, which a coefficient below 0x8000 rounds to 0, so the whole
+chirp reads 0. With DC_SHIFT = 15 the same step of the input stays in bin 0
+during the next pass, at 85 to 100 percent of its size.
+
+1.4 Checks in every run
+-----------------------
+
+The checks of Table 3 run in every cycle of every run. Each failure prints
+its rule, its edge and the values seen.
+
+Table 3. Checks in every run.
+
+=============================================  =================================================
+check                                          rule
+=============================================  =================================================
+cfg_ready, cube_req_ready, rsp_valid,          interface specification, Section 2: low while the
+cube_rd_valid and cube_wr_done low             clk domain is in reset, up to and with edge 0
+tdr_tdo low                                    interface specification, Section 2: while trst_n
+                                               is low
+rsp_valid and cube_rd_valid hold their word    interface specification, Section 1
+until it is taken
+response header: bits 14:10 zero, status 0     interface specification, Section 4
+to 3, no data words with an error status
+read latency: data at edge t + 4, or t + 5     interface specification, Section 6
+only where cube_req_ready was low at t + 1
+reads return in request order, each word       interface specification, Section 6
+checked against its expected contents
+no cube_rd_valid without a read in flight      interface specification, Sections 2 and 6
+every cube_wr_done expected, in order, with    interface specification, Sections 5 and 6
+its chirp
+watchdog on the run's length in clk cycles     a run that hangs fails
+=============================================  =================================================
+
+A read taken at edge t is expected with cube_rd_valid sampled high at edge
+t + 4 when every earlier word was taken before that edge. A word of a chirp
+whose cube_wr_done came at or before the read's edge must hold the new
+contents. A word of the chirp that the writer fills may hold the old or the
+new word. A word of any other chirp must hold its last contents.
+
+2 Runs
+======
+
+The testbench has nine runs, selected by +test=NAME and optionally +seed=N.
+A run ends with the line BENCH PASS or BENCH FAIL. Table 4 gives what each run
+checks and the findings of the plan review (rx_dfe Plan Review) that it
+covers.
+
+Table 4. Runs.
+
+==========  ============================================================  ====================================
+run         checks                                                        covers
+==========  ============================================================  ====================================
+workload    case workload: strobes every 2,048 cycles, S = 0, two frames  sustained throughput (interface
+            of 16 chirps at the minimum frame gap; the whole cube read    specification, Section 5); R3; N3
+            in the gap at one word a cycle in Doppler order, twice, with
+            no stall; every word, every completion, ACCEPTED, REFUSED
+            and STATUS; prints FIGURE chirp_cycles and FIGURE chirp_bins
+config      register map and reset values, read-write fields and their    interface specification, Sections 4
+            widths, read-only registers, several registers in one packet  and 7; R5; R6
+            and a read behind it, unknown opcodes 0 and 5 to 15 with
+            data words, address ranges at and beyond their limits,
+            window write and read-back, packets back to back in order,
+            strobes with CONTROL.run clear, counters cleared by writes,
+            a window load at one word a cycle during a pass (one stall a
+            slot, every word written, the pass's chirp exact), random
+            rsp_ready, rst_n in a write packet and in a long read
+            response
+gate        case gate_timing; then a skip of 100 slots read from STATUS,  R2; N2
+            a strobe in another pass's skip refused, first slots on
+            either side of the running pass's last slot (refused, then
+            accepted back to back), a flush command pushing the last
+            chirp out
+skip        case skip_max; SKIP written with all ones reads 4095; a       R2
+            strobe late in the largest skip refused, the pass after it
+            exact
+flush       case flush_gap, with the next frame's strobe at each slot     R1; R4; N2; N3
+            phase at the minimum gap and bin 127 of every channel
+            checked; a flush command during a pass, which waits for the
+            pass and then runs 256 slots; a strobe while the flush waits
+            refused
+saturate    case saturate and STATUS[0] written with 0 and with 1;        design specification, Sections 3.2
+            constant passes with FFT_SCALE 0xFF, 0xFC, 0xF8 and 0x00,     and 3.5
+            exact with and without saturation; DC removal with DC_SHIFT
+            3 and the step left in bin 0 with DC_SHIFT 15
+cube        case workload with reads during both frames: bursts at the    R7
+            bank being written with cube_rd_ready high, and random reads
+            with gaps and random cube_rd_ready; a conflict in each of
+            the eight banks; the last frame read again under back-
+            pressure
+bist        a March run of all 13 macros through the TAP: busy, done,     interface specification, Section 8;
+            fail bits 0 and the run's length; during it STATUS[4],        R8; R9; N1; N4
+            window packets with status 3, a strobe refused and a cube
+            read held back; (a) rst_n after the run with the request
+            high starts nothing and keeps the window loaded after the
+            run; (b) trst_n in a window-only run, then a full run, with
+            no old result in the held status; (c) a status scan that
+            writes the request to 0 aborts the run; a request during a
+            pass, with a strobe refused while it waits and done no
+            sooner than a full run after the pass's flush
+reset       random register contents and random inputs during both        interface specification, Section 2;
+            resets, which fall 1 ps after time 0; a register read and a   R9; N1
+            cube read at edge 1 after each clk reset; rst_n alone during
+            a pass, a long response and cube reads; rst_n while the
+            writer fills a chirp (old or new words, no completion);
+            trst_n during a TDR scan while a pass and link traffic go
+            on; trst_n of the block alone while the TAP shifts ones;
+            both resets together at their minimum lengths; rst_n at each
+            of eight clk cycles of a BIST request's crossing (no run, no
+            completion)
+==========  ============================================================  ====================================
+
+Findings R10 to R15 concern the floorplan, the clock tree and the power grid
+and are covered by the layout flow, not by the testbench.
+
+2.1 Test cases
+--------------
+
+The case runs read the files of tests/cases/NAME/, whose format is agreed
+with the reference model. The bench checks that each file opens and holds
+exactly the expected number of lines. It resets the block, writes SKIP,
+FRAME, FFT_SCALE and the window from edge 1 and sets CONTROL.run before the
+first strobe, with the first packet waiting at the link through the reset.
+DC_SHIFT and dc_bypass keep their reset values. The bench reads snapshot f
+once its start edge and its number of completions are reached.
+
+2.2 Memory BIST timing
+----------------------
+
+A run cannot end before the March C- accesses of each port phase that it
+selects, 10 accesses over 512 addresses, so a run of all macros must take at
+least 10,240 clk cycles from the request's Update-DR edge. The bench accepts
+up to 11,500 clk cycles, which covers the idle cycles, the synchronizers and
+its own polling.
+
+3 Running
+=========
+
+tb/run_bench.sh builds the bench with Verilator into build/bench/ with four
+threads, runs the nine runs from the top of the repository and prints each
+verdict. It exits with status 1 if any run fails. The build takes the kit's
+functional SRAM views (with FUNCTIONAL defined) and its standard cell
+library, whose clock gate sg13g2_slgcp_1 builds and simulates in Verilator 5
+and in the simulator as it is, so the bench needs no model of its own for it.
+The script compiles the C++ without optimization, because Verilator puts every
+run's code into one coroutine that takes minutes to optimize. The build then
+takes about half a minute and the runs about 15 s. The sign-off command
+compiles the design optimized, and its nine runs take about 4 s of processor
+time together.
+
+For the sign-off command the bench entry of design.json lists
+tb/tap_controller.sv and tb/rx_dfe_tb.sv with the data folder tests/cases.
+The command adds the kit's SRAM views through the [[macro]] entries of the
+sign-off configuration and makes the standard cells from their Liberty. The
+runs and their plusargs are those of Table 5.
+
+Table 5. Runs and plusargs.
+
+==========  ==================================================
+run         plusargs
+==========  ==================================================
+workload    +test=workload
+config      +test=config
+gate        +test=gate
+skip        +test=skip
+flush       +test=flush
+saturate    +test=saturate
+cube        +test=cube
+bist        +test=bist
+reset       +test=reset +verilator+rand+reset+2
+==========  ==================================================
+
+The reset run asks Verilator for random register contents at the start, so
+that its resets act on a random state. In every run both resets fall 1 ps
+after time 0, ahead of the first clock edge, and the checks start with the
+first edge of each clock.
