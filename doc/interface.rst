@@ -178,7 +178,9 @@ bits     field     meaning
 =======  ========  ==================================================
 
 Table 5 gives what each opcode does. The address range is checked at the
-header. A packet that fails the check, or any check, has no side effect;
+header. Where several checks fail, the status is the first of unknown
+opcode, address out of range and window busy. A count or length of 0 is in
+range when the address is at most the limit. A packet that fails the check, or any check, has no side effect;
 its data words are still consumed, and it is answered with its status and
 a count of 0.
 
@@ -202,16 +204,23 @@ other   unknown         status 1; data words are ignored
 ======  ==============  ========================================================
 
 A write packet's writes take effect before its response header is sent, so
-a later packet always sees them. A write to a read-only register is
+a later packet always sees them. If a BIST run starts in the middle of a
+window packet, no further window access is made for it: a window write is
+answered with status 3 although some of its words may have been written,
+and a window read whose header has already been sent completes its length
+with words of zero. A write to a read-only register is
 ignored and answered with status 0.
 
 **Flow control.** cfg_ready is low during reset, while a read's response
 words are being produced, while the response queue cannot take the
-response header at the end of a packet, and in any cycle in which a window
-data word cannot be written because the gate reads the window SRAM. The
-gate reads one coefficient per slot and its read has priority. A write to
-the coefficient that the gate reads in the same cycle therefore lands a
-cycle later, and that pass uses the old coefficient. rsp_valid stays high
+response header at the end of a packet, and when window data words cannot
+be written because the gate reads the window SRAM. The gate reads one
+coefficient per slot and its read has priority. Window words pass a
+two-entry queue, so cfg_ready falls in the cycle after a gate read that
+met a queued word, and for at least one cycle at the end of a window-write
+packet while its last words are written. A write to the coefficient that
+the gate reads in the same cycle lands a cycle later, and that pass uses
+the old coefficient. A 256-word window read takes about 420 cycles. rsp_valid stays high
 until rsp_ready takes the word, and the block does not drop a response.
 
 **After rst_n.** The link expects a header and the response stream starts
@@ -382,9 +391,14 @@ The run applies March C- with backgrounds of all zeros and all ones to
 port A of every selected macro, then to port B of the two-port macros. Each
 change of a BIST enable has an idle cycle before and after it with both
 memory enables low. A run over all macros takes about 10,300 clk cycles.
-busy is high during the run. At its end done rises, and the tck domain
-holds done and the fail bits until trst_n or the next rising request.
-The tester then writes the request bit to 0.
+busy is high from the run's start, while it waits for the data path, until
+it ends. At its end done rises. The tck domain takes the fail bits when
+its synchronized done rises and holds done, with them, once that done is
+still high two tck edges later; it holds both until trst_n or the next
+rising request. An rst_n that falls in those two edges leaves busy and done
+at 0, and the tester repeats the run. The tester then writes the request
+bit to 0. A mask of 0 runs port A of no macro and reports done with no
+fail bit. The last March element runs upward.
 
 **Aborts.** If the request falls before done, the run is aborted: the
 current operation ends, the enables fall through their idle cycles and

@@ -263,10 +263,12 @@ flight, and cube_req_ready is low whenever it could not.
 ---------------------------------
 
 The link parses packets, checks the header, performs register and window
-accesses and passes the response words to a response queue. Window
-accesses use the window SRAM in cycles that the gate does not. The gate
-announces its read one cycle ahead, and the link lowers cfg_ready for the
-cycle in which a window data word would meet it.
+accesses and passes the response words to a four-word response queue.
+Window accesses pass a two-entry queue and use the window SRAM in cycles
+that the gate does not; the window port's ready falls in a cycle in which
+the gate reads. cfg_ready is a register that looks one cycle ahead at the
+pending response header, the read state, the window queue and the
+response queue.
 
 6.2 Clock gating and scan
 -------------------------
