@@ -463,28 +463,30 @@ average current.
 =======
 
 Table 8 gives the synthesized cell count by unit at both channel counts,
-from ``make synth-sizes`` at commit 11cabeb (slow corner, registers kept
-by name, before scan). The plan's rule sets CHANNELS to the count nearest
-32,000 cells, which is 2 by these figures. The block is nevertheless built
-with CHANNELS = 4. The requirements ask for one chirp's 512 bins every
-2,048 cycles, and the sign-off goal bench_chirp_bins is at least 512; at
-two channels a chirp has only 256 bins. CHANNELS = 2 stays supported and
-synthesizes, but it cannot meet that throughput figure.
+from ``make synth-sizes`` at commit 34a5e39 (slow corner, registers kept
+by name, before scan; the total includes the 13 macros). The plan's rule
+sets CHANNELS to the count nearest 32,000 cells, which is 2 by these
+figures. The block is nevertheless built with CHANNELS = 4. The
+requirements ask for one chirp's 512 bins every 2,048 cycles, and the
+sign-off goal bench_chirp_bins is at least 512; at two channels a chirp has
+only 256 bins. CHANNELS = 2 stays supported and synthesizes, but it cannot
+meet that throughput figure.
 
 Table 8. Synthesized cells by unit.
 
-================  ============  ============  ==============
-unit              CHANNELS = 4  CHANNELS = 2  planned
-================  ============  ============  ==============
-u_front           12,488        8,799         11,500
-u_fft             18,464        17,434        15,000
-u_cube            5,817         5,422         4,000
-u_config          1,738         1,749         1,500
-u_window          1,482         1,499         2,200
-u_gate            365           368           with window
-u_bist            440           445           2,600
-total             40,887        35,807        37,000
-================  ============  ============  ==============
+=================  ============  ============  ==============
+unit               CHANNELS = 4  CHANNELS = 2  planned
+=================  ============  ============  ==============
+u_front            12,543        8,804         11,500
+u_fft              18,472        17,422        15,000
+u_cube             5,762         5,471         4,000
+u_config           1,744         1,747         1,500
+u_window           1,483         1,497         2,200
+u_gate             374           370           with window
+u_bist             444           437           2,600
+top and resets     86            94            \-
+total              40,908        35,842        37,000
+=================  ============  ============  ==============
 
 The FFT is the largest unit: its three twiddle multipliers take about
 8,100 cells and its eight stages about 6,000. The BIST figure excludes the
