@@ -53,13 +53,13 @@ module packet_link (
   // header and its check
   logic [3:0]  opcode;
   logic [8:0]  packet_length;
+  logic [8:0]  packet_count;
   logic [9:0]  packet_address;
   logic        register_access;
   logic        window_access;
   logic        read_access;
   logic [10:0] count_end;
   logic [10:0] length_end;
-  logic        incoming_in_range;
   logic        in_range;
   logic        window_blocked;
   logic        window_busy;
@@ -140,31 +140,35 @@ module packet_link (
   // Header check
   // ------------------------------------------------------------------
 
-  // range check as the header arrives
-  assign count_end  = {1'b0, cfg_data[9:0]} + {2'b0, cfg_data[27:19]};
-  assign length_end = {1'b0, cfg_data[9:0]} + {2'b0, cfg_data[18:10]};
-
-  always_comb begin
-    case (cfg_data[31:28])
-      OPCODE_REGISTER_WRITE: incoming_in_range = count_end <= REGISTER_COUNT;
-      OPCODE_REGISTER_READ:  incoming_in_range = length_end <= REGISTER_COUNT;
-      OPCODE_WINDOW_WRITE:   incoming_in_range = count_end <= WINDOW_SIZE;
-      default:               incoming_in_range = length_end <= WINDOW_SIZE;
-    endcase
-  end
-
+  // header fields
+  // The range check works on the registered fields, so that cfg_data
+  // reaches only registers and the north input budget holds. The first
+  // data word uses the check one cycle after the header at the earliest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       opcode         <= 4'd0;
+      packet_count   <= 9'd0;
       packet_length  <= 9'd0;
       packet_address <= 10'd0;
-      in_range       <= 1'b0;
     end else if (header_slot) begin
       opcode         <= cfg_data[31:28];
+      packet_count   <= cfg_data[27:19];
       packet_length  <= cfg_data[18:10];
       packet_address <= cfg_data[9:0];
-      in_range       <= incoming_in_range;
     end
+  end
+
+  // range check
+  assign count_end  = {1'b0, packet_address} + {2'b0, packet_count};
+  assign length_end = {1'b0, packet_address} + {2'b0, packet_length};
+
+  always_comb begin
+    case (opcode)
+      OPCODE_REGISTER_WRITE: in_range = count_end <= REGISTER_COUNT;
+      OPCODE_REGISTER_READ:  in_range = length_end <= REGISTER_COUNT;
+      OPCODE_WINDOW_WRITE:   in_range = count_end <= WINDOW_SIZE;
+      default:               in_range = length_end <= WINDOW_SIZE;
+    endcase
   end
 
   assign register_access = opcode == OPCODE_REGISTER_WRITE || opcode == OPCODE_REGISTER_READ;
