@@ -37,11 +37,16 @@ it. Every rule with an edge number is checked against that count.
 
 Both resets fall just after time 0, before the first clock edge. During the
 first two clk edges of this power-up reset the bench holds scan_en high,
-which opens every clock gate. In a two-state simulator a register behind a
-closed gate whose reset net starts low sees no reset edge, and keeps its
+which opens every clock gate. In a two-state simulator the output of the
+reset synchronizer can start low, so the reset net of the gated registers
+then has no falling edge, and a register behind a closed gate keeps its
 random start value. With the gates open each such register gets a clock
 edge while its reset is low, as its asynchronous reset would act in
 silicon. scan_en is low again well before rst_n rises.
+
+In test mode rst_n reaches every register directly. After a test-mode pulse
+of rst_n the bench therefore takes the first clk edge after rst_n rises as
+edge 0.
 
 1.2 Port engine
 ---------------
@@ -51,7 +56,9 @@ the transfers of the next rising edge. The runs place words, read requests
 and strobes in queues and act just after rising edges, so they never race
 the engine. The engine drives random data on cfg_data and cube_req_addr while
 their valid is low, and it can insert random gaps between words and random
-back-pressure on rsp_ready and cube_rd_ready.
+back-pressure on rsp_ready and cube_rd_ready. It holds scan_en low and
+test_mode at a level that the run sets, which is low outside the test-mode
+checks of the bist and reset runs.
 
 The bench drives the TDR only through TMS and TDI into the TAP controller
 model. The model has the 16 states of the standard, a 4-bit instruction
@@ -187,17 +194,29 @@ bist        a March run of all 13 macros through the TAP: busy, done,     interf
             no old result in the held status; (c) a status scan that
             writes the request to 0 aborts the run; a request during a
             pass, with a strobe refused while it waits and done no
-            sooner than a full run after the pass's flush
+            sooner than a full run after the pass's flush; (d) a request
+            withdrawn while it waits for a pass starts nothing, and the
+            pass is exact; (e) a run of the window and banks 0 and 7 in
+            test mode, in which exactly these macros fail, held after
+            the request falls and cleared by the next request and run;
+            (f) a request while a pass waits in a skip of 200 slots,
+            with the pass's completion before the run and done no sooner
+            than a full run after its flush; (g) trst_n 0 to 11 clk
+            edges after the request's update edge, which aborts the run
+            in each of its states; (h) rst_n just after done reaches tck
+            leaves busy and done at 0, and the repeated run ends
 reset       random register contents and random inputs during both        interface specification, Section 2;
-            resets, which fall 1 ps after time 0; a register read and a   R9; N1
-            cube read at edge 1 after each clk reset; rst_n alone during
+            resets, which fall 1 ps after time 0; a register read and a   R9; N1; interface specification,
+            cube read at edge 1 after each clk reset; rst_n alone during  Section 9
             a pass, a long response and cube reads; rst_n while the
             writer fills a chirp (old or new words, no completion);
             trst_n during a TDR scan while a pass and link traffic go
             on; trst_n of the block alone while the TAP shifts ones;
             both resets together at their minimum lengths; rst_n at each
             of eight clk cycles of a BIST request's crossing (no run, no
-            completion)
+            completion); in test mode a 1 ns rst_n pulse one clk edge
+            after a request's update edge (every register at its reset
+            value, no run)
 ==========  ============================================================  ====================================
 
 Findings R10 to R15 concern the floorplan, the clock tree and the power grid
@@ -221,7 +240,113 @@ A run cannot end before the March C- accesses of each port phase that it
 selects, 10 accesses over 512 addresses, so a run of all macros must take at
 least 10,240 clk cycles from the request's Update-DR edge. The bench accepts
 up to 11,500 clk cycles, which covers the idle cycles, the synchronizers and
-its own polling.
+its own polling. A run that selects no two-port macro has port A alone and
+must take at least 5,120 cycles, of which the bench accepts up to 5,800.
+
+2.3 Resets against the BIST handshake
+-------------------------------------
+
+Three checks place a reset at a chosen point of the handshake, timed from
+port events alone. For the aborts the bench counts clk edges from the
+Update-DR edge that raises the request and drops trst_n 1.5 ns after the
+chosen edge. From 0 to 11 edges the abort meets the run waiting for the data
+path, in its idle cycles before the BIST enable rises, with the enable
+raised and in the March.
+
+For the test-mode check the bench pulses rst_n for 1 ns just after the first
+clk edge behind the Update-DR edge. The request has then reached the first
+synchronizer stage but not the second, and no clk edge falls inside the
+pulse.
+
+The tck side holds done only if its synchronized done is still high two tck
+edges after it rose. cube_req_ready rises one clk edge after the run raises
+done, so the bench drops rst_n 1 ns after the next tck edge, which lies
+within those two edges.
+
+2.4 Fail bits in test mode
+--------------------------
+
+The kit's SRAM models have no faults, so a March run in functional mode
+never sets a fail bit. test_mode holds every SRAM enable low, and a run in
+test mode therefore reads the held output of each macro, a constant that
+cannot match both backgrounds. Every selected macro must fail and no other.
+The bench raises test_mode only while no run is active, because each SRAM
+wrapper asserts that its BIST enables change only between idle cycles.
+
+2.5 Surviving mutants
+---------------------
+
+Six mutants of the sign-off draw escape the general checks of the runs.
+Table 5 gives the check that catches each, or the reason that no test at
+the ports can.
+
+Table 5. Mutants beyond the general checks.
+
+==================  ======================================  ==========================
+place               change                                  caught by
+==================  ======================================  ==========================
+fft_stage.sv:72     bit 6 of the lower limit 0x8000 in      none, unreachable
+                    the imaginary sum of stage 2
+dc_remover.sv:44    limit of the difference never taken     none, unreachable
+rx_dfe.sv:313       gate_idle stuck at 1 in the data        bist (f)
+                    path's idle
+sync_bit.sv:17      stage 2 of the request synchronizer     reset, rst_n pulse in
+                    not reset                               test mode
+bin_selector.sv:33  bin_valid not reset                     none, no effect at a port
+bist_collar.sv:35   in_range inverted in the port B         none, fault-free macro
+                    collar of the stage 3 delay line
+==================  ======================================  ==========================
+
+**Stage 2 lower limit.** Stage 1 takes a real frame, so every value that
+enters stage 2 has an imaginary part of 0, and so has every word that its
+delay line returns to the butterfly. In a rotated block the imaginary part
+of the sum is then minus the real part of the input, -32767 to 32768, and
+only the upper limit can act. Words left in the delay line by reset or BIST
+reach only invalid frames, and BIST leaves 0 or -1 there.
+
+**DC remover limit.** The difference reaches 32768 only with s = 16384 and
+M >> 16 = -16384. s = 16384 needs 29 modulator bits of 1, and the two
+samples before it then move M up by at least 84,000 for any DC_SHIFT, so
+M >> 16 is at least -16383 by then. The design specification, Section 3.2,
+keeps this limit only as a guard.
+
+**gate_idle.** A pass that waits in its skip holds nothing in the FFT or
+the cube writer, so only the gate's idle keeps a BIST run waiting for it. In
+run bist (f) the mutant starts the March at once and reports done 4,785
+cycles after the flush, before the 10,240 of a full run, and the pass
+never completes.
+
+**Request synchronizer.** The clk reset synchronizer holds the domain in
+reset for at least two clk edges, and at each of them stage 2 takes stage
+1's reset value of 1. A stage 2 without reset therefore behaves the same in
+functional mode. In test mode rst_n acts directly, and a pulse with no clk
+edge inside it leaves the mutant's stage 2 at 0, so the synchronized
+request rises after the reset and starts a run, which the TDR shows as busy.
+
+**bin_valid.** bin_valid is loaded at every clk edge from the FFT's output
+valid, which reset clears, so one edge inside the reset clears it too. Only
+a test-mode pulse with no edge can leave a stray bin, and its other fields
+are reset: bin 0 of channel 0 with zero data. It loads only the lower-bin
+register of channel 0, which index 0 of the next valid frame loads again
+before the word of bins 0 and 64 is written. No cube word, completion or
+read changes.
+
+**Collar address range.** The inverted collar drives port B of the stage 3
+delay line in the upper half of the 512-address sweep instead of the lower
+half. Within each March element both halves reach the same 256 words in the
+same order, so a fault-free macro passes either way, keeps the same
+contents and takes the same time. A fault could show it, but the models have
+none, and test mode cannot inject one in mid-run (Section 2.4).
+
+2.6 Coverage
+------------
+
+The runs together reach every counted line and branch of the RTL. The
+sign-off configuration excludes 129 of the 256 codes of the twiddle ROM. The
+factor index is n (k1 + 2 k2) times 256 / N, with n below N / 4 and
+k1 + 2 k2 at most 3, so stage 2 reads only the codes up to 63, the even
+codes up to 126 and the multiples of 3 up to 189, and stages 4 and 6 read a
+subset of these. No input reaches the other codes.
 
 3 Running
 =========
@@ -234,17 +359,17 @@ library, whose clock gate sg13g2_slgcp_1 builds and simulates in Verilator 5
 and in the simulator as it is, so the bench needs no model of its own for it.
 The script compiles the C++ without optimization, because Verilator puts every
 run's code into one coroutine that takes minutes to optimize. The build then
-takes about half a minute and the runs about 15 s. The sign-off command
-compiles the design optimized, and its nine runs take about 4 s of processor
-time together.
+takes about half a minute and the runs about 25 s. The sign-off command
+compiles the design optimized, and its nine runs take about 4.5 s of
+processor time together, of which the bist run takes 0.8 s.
 
 For the sign-off command the bench entry of design.json lists
 tb/tap_controller.sv and tb/rx_dfe_tb.sv with the data folder tests/cases.
 The command adds the kit's SRAM views through the [[macro]] entries of the
 sign-off configuration and makes the standard cells from their Liberty. The
-runs and their plusargs are those of Table 5.
+runs and their plusargs are those of Table 6.
 
-Table 5. Runs and plusargs.
+Table 6. Runs and plusargs.
 
 ==========  ==================================================
 run         plusargs

@@ -264,6 +264,7 @@ module rx_dfe_tb;
   bit engine_on        = 1'b1;
   bit random_inputs    = 1'b0;
   bit clk_reset_seen   = 1'b0;
+  bit test_mode_level  = 1'b0;
 
   // modulator and strobe
   int          mod_source      = MOD_PATTERN;
@@ -810,7 +811,7 @@ module rx_dfe_tb;
         mod_bits       = 16'h0000;
       end else begin
         scan_en     = 1'b0;
-        test_mode   = 1'b0;
+        test_mode   = test_mode_level;
         scan_in     = 8'h00;
         scan_tck_in = 1'b0;
         drive_modulator(upcoming);
@@ -944,14 +945,18 @@ module rx_dfe_tb;
     done_expected_kind.delete();
   endfunction
 
-  task automatic assert_clk_reset();
-    @(posedge clk);
-    #(clk_quarter_ns);
+  task automatic drop_clk_reset();
     rst_n          = 1'b0;
     clk_reset_seen = 1'b1;
     clear_on_clk_reset();
     #(0.001);
     check_reset_outputs("right after rst_n fell");
+  endtask
+
+  task automatic assert_clk_reset();
+    @(posedge clk);
+    #(clk_quarter_ns);
+    drop_clk_reset();
   endtask
 
   task automatic release_clk_reset();
@@ -965,6 +970,16 @@ module rx_dfe_tb;
     assert_clk_reset();
     repeat (cycles - 1) @(posedge clk);
     release_clk_reset();
+  endtask
+
+  // Test mode takes rst_n straight to every register, so a pulse between two clk edges
+  // resets the clk domain with no edge inside it, and the next edge is edge 0.
+  task automatic pulse_test_mode_reset();
+    #(1.0);
+    drop_clk_reset();
+    #(1.0);
+    rst_n       = 1'b1;
+    edge_number = -1;
   endtask
 
   task automatic assert_test_reset(input bit with_tap);
@@ -1049,10 +1064,11 @@ module rx_dfe_tb;
     bist_request_held = tdr_captured[15];
   endtask
 
-  task automatic expect_bist_status(input bit busy, input bit done, input bit request, input string what);
-    if (bist_busy !== busy || bist_done !== done || bist_request_held !== request || bist_fail !== 13'd0) begin
-      report_error($sformatf("%s: TDR captured busy %0d done %0d request %0d fail %04h, expected busy %0d done %0d request %0d fail 0000",
-                             what, bist_busy, bist_done, bist_request_held, bist_fail, busy, done, request));
+  task automatic expect_bist_status(input bit busy, input bit done, input bit request, input string what,
+                                    input logic [12:0] fail = 13'd0);
+    if (bist_busy !== busy || bist_done !== done || bist_request_held !== request || bist_fail !== fail) begin
+      report_error($sformatf("%s: TDR captured busy %0d done %0d request %0d fail %04h, expected busy %0d done %0d request %0d fail %04h",
+                             what, bist_busy, bist_done, bist_request_held, bist_fail, busy, done, request, fail));
     end
   endtask
 
@@ -1061,8 +1077,9 @@ module rx_dfe_tb;
   longint bist_first_busy_cycle;
   longint bist_last_busy_cycle;
 
+  // The fail bits are taken just ahead of done, so a capture may show them a scan early.
   task automatic bist_wait_done(input logic [12:0] mask, input longint request_cycle, input int minimum_cycles,
-                                input int maximum_cycles, input string what);
+                                input int maximum_cycles, input string what, input logic [12:0] expected_fail = 13'd0);
     bit     seen_busy;
     longint elapsed;
     seen_busy             = 1'b0;
@@ -1070,7 +1087,9 @@ module rx_dfe_tb;
     forever begin
       bist_scan(1'b1, mask);
       elapsed = tdr_capture_cycle - request_cycle;
-      if (bist_fail !== 13'd0) report_error($sformatf("%s: fail bits %04h", what, bist_fail));
+      if (bist_done === 1'b1 ? bist_fail !== expected_fail : bist_fail !== 13'd0 && bist_fail !== expected_fail) begin
+        report_error($sformatf("%s: fail bits %04h, expected %04h at done", what, bist_fail, expected_fail));
+      end
       if (bist_request_held !== 1'b1) report_error($sformatf("%s: the held request reads 0 during the run", what));
       if (bist_done === 1'b1) begin
         if (elapsed < longint'(minimum_cycles)) begin
@@ -2216,6 +2235,153 @@ module rx_dfe_tb;
     if (cube_accept_count != accepted_before) report_error("a cube read was taken during BIST");
   endtask
 
+  // ----------------------------------------------------------------------
+  // BIST aborts, held status and fail bits
+  // ----------------------------------------------------------------------
+
+  // window and cube banks 0 and 7, port A only
+  localparam logic [12:0] FAULT_MASK     = 13'h1021;
+  localparam int          PORT_A_MAXIMUM = 5800;
+
+  function automatic void forget_cube();
+    for (int chirp = 0; chirp < CHIRPS; chirp++) begin
+      content_kind_a[chirp] = KIND_UNKNOWN;
+      content_kind_b[chirp] = KIND_NONE;
+    end
+  endfunction
+
+  // A request withdrawn while it waits for a pass starts nothing, and the pass runs on
+  task automatic bist_withdrawn_request();
+    int profile;
+    int strobe_edge;
+    load_constant_window(1'b0);
+    register_write(REGISTER_SKIP, 32'd0);
+    register_write(REGISTER_FRAME, 32'd0);
+    register_write(REGISTER_CONTROL, CONTROL_RUN | CONTROL_DC_BYPASS);
+
+    // a request during the pass of chirp 0
+    profile     = define_profile(LEVEL_PATTERN, QUARTER, 8'hFF, 1'b1);
+    strobe_edge = edge_number + 20;
+    done_expected_chirp.push_back(0);
+    done_expected_kind.push_back(KIND_CONSTANT + profile);
+    strobe_edges.push_back(strobe_edge);
+    wait_until_edge(strobe_edge + 400);
+    bist_scan(1'b1, ALL_MACROS);
+    expect_status_bits(32'h1E, 32'h1A, "BIST waiting behind a running pass");
+
+    // request withdrawn before the pass ends
+    bist_scan(1'b0, ALL_MACROS);
+    wait_clocks(20);
+    expect_status_bits(32'h1E, 32'h0A, "request withdrawn during the pass");
+    bist_scan(1'b0, ALL_MACROS);
+    expect_bist_status(1'b0, 1'b0, 1'b0, "TDR after a withdrawn request");
+    wait_expected_done(6000, "pass behind a withdrawn request");
+    read_chirp(0, KIND_CONSTANT + profile, "pass behind a withdrawn request");
+  endtask
+
+  // Test mode holds every SRAM enable low, so the March reads find none of the words it wrote
+  // and every selected macro fails. test_mode changes only between runs, because the wrappers
+  // assert that a BIST enable never changes next to an access.
+  task automatic bist_test_mode_run();
+    test_mode_level = 1'b1;
+    wait_clocks(4);
+    bist_scan(1'b1, FAULT_MASK);
+    bist_wait_done(FAULT_MASK, tdr_update_cycle, MARCH_CYCLES, PORT_A_MAXIMUM, "run in test mode", FAULT_MASK);
+    test_mode_level = 1'b0;
+    wait_clocks(4);
+    bist_scan(1'b0, FAULT_MASK);
+    bist_scan(1'b0, FAULT_MASK);
+    expect_bist_status(1'b0, 1'b1, 1'b0, "TDR after the run in test mode", FAULT_MASK);
+    forget_cube();
+  endtask
+
+  // A request while an accepted pass waits in its skip also waits for that pass and its flush
+  task automatic bist_request_in_skip();
+    int     strobe_edge;
+    int     first_slot;
+    int     flush_end;
+    longint request_cycle;
+    load_constant_window(1'b0);
+    register_write(REGISTER_SKIP, 32'd200);
+    register_write(REGISTER_FRAME, 32'd0);
+    register_write(REGISTER_CONTROL, CONTROL_RUN | CONTROL_DC_BYPASS);
+
+    // strobe with a skip of 200 slots, and the request right after its decision
+    strobe_edge = edge_number + 20;
+    first_slot  = first_slot_after(strobe_edge + 2) + 200;
+    flush_end   = slot_edge(first_slot + 2 * PASS_SLOTS);
+    done_expected_chirp.push_back(0);
+    done_expected_kind.push_back(KIND_UNKNOWN);
+    strobe_edges.push_back(strobe_edge);
+    wait_until_edge(strobe_edge + 10);
+    bist_scan(1'b1, ALL_MACROS);
+    expect_status_bits(32'h1E, 32'h1C, "BIST waiting behind a pass in its skip");
+
+    // the March can only begin once the flush has ended
+    request_cycle = clk_cycle + longint'(flush_end - edge_number);
+    bist_wait_done(ALL_MACROS, request_cycle, 2 * MARCH_CYCLES, FULL_RUN_MAXIMUM, "run behind a pass in its skip");
+    if (done_expected_chirp.size() > 0) report_error("the pass in its skip was not completed before the run");
+    bist_scan(1'b0, ALL_MACROS);
+    forget_cube();
+  endtask
+
+  // trst_n drops the request a set number of clk edges after its update edge, so that the
+  // abort meets each early state of the run
+  task automatic bist_abort_sweep();
+    for (int delay = 0; delay < 12; delay++) begin
+      bist_scan(1'b1, ALL_MACROS);
+      repeat (delay) @(posedge clk);
+      #(1.5);
+      trst_n = 1'b0;
+      repeat (TCK_RESET_CYCLES) @(negedge tck);
+      trst_n = 1'b1;
+      tap_idle(4);
+      bist_scan(1'b0, 13'd0);
+      expect_bist_status(1'b0, 1'b0, 1'b0, $sformatf("TDR after trst_n %0d clk edges into a request", delay));
+      expect_status_bits(32'h10, 32'h0, $sformatf("STATUS[4] after trst_n %0d clk edges into a request", delay));
+    end
+  endtask
+
+  // An rst_n that falls in the two tck edges after done reaches tck leaves busy and done at 0.
+  // cube_req_ready rises one edge after the run raises done, so rst_n falls just after the
+  // next tck edge.
+  task automatic bist_reset_at_done();
+    int waited;
+
+    // a run of no macros holds cube_req_ready low until done
+    bist_scan(1'b1, 13'd0);
+    waited = 0;
+    while (cube_req_ready === 1'b1 && waited < 200) begin
+      wait_clocks(1);
+      waited++;
+    end
+    if (cube_req_ready === 1'b1) report_error("cube_req_ready did not fall for a run of no macros");
+    waited = 0;
+    while (cube_req_ready !== 1'b1 && waited < PORT_A_MAXIMUM) begin
+      wait_clocks(1);
+      waited++;
+    end
+    if (cube_req_ready !== 1'b1) report_error("cube_req_ready did not rise after a run of no macros");
+
+    // rst_n just after the next tck edge
+    @(posedge tck);
+    #(1.0);
+    drop_clk_reset();
+    repeat (CLK_RESET_CYCLES - 1) @(posedge clk);
+    release_clk_reset();
+    tap_idle(4);
+    for (int poll = 0; poll < 2; poll++) begin
+      bist_scan(1'b1, 13'd0);
+      expect_bist_status(1'b0, 1'b0, 1'b1, "TDR after rst_n as done reached tck");
+    end
+
+    // the tester repeats the run
+    bist_scan(1'b0, 13'd0);
+    bist_scan(1'b1, 13'd0);
+    bist_wait_done(13'd0, tdr_update_cycle, MARCH_CYCLES, PORT_A_MAXIMUM, "run repeated after rst_n");
+    bist_scan(1'b0, 13'd0);
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     longint      request_cycle;
@@ -2323,6 +2489,13 @@ module rx_dfe_tb;
     expect_bist_status(1'b0, 1'b1, 1'b0, "TDR after the run behind a pass");
     if (done_count - done_before > 1) report_error("more than one completion from one pass before BIST");
     done_strict = 1'b1;
+    forget_cube();
+
+    bist_withdrawn_request();
+    bist_test_mode_run();
+    bist_request_in_skip();
+    bist_abort_sweep();
+    bist_reset_at_done();
   endtask
 
   // ----------------------------------------------------------------------
@@ -2554,6 +2727,24 @@ module rx_dfe_tb;
       bist_scan(1'b0, ALL_MACROS);
       tap_idle(4);
     end
+
+    // A short rst_n pulse in test mode meets a fresh request between the synchronizer's stages
+    // with no clk edge inside the pulse, and must start nothing either.
+    register_write(REGISTER_SKIP, 32'd9);
+    test_mode_level = 1'b1;
+    wait_clocks(4);
+    bist_scan(1'b1, ALL_MACROS);
+    @(posedge clk);
+    pulse_test_mode_reset();
+    expect_registers_reset("registers after an rst_n pulse in test mode");
+    for (int poll = 0; poll < 3; poll++) begin
+      bist_scan(1'b1, ALL_MACROS);
+      expect_bist_status(1'b0, 1'b0, 1'b1, "TDR after an rst_n pulse in test mode met a rising request");
+    end
+    expect_status_bits(32'h10, 32'h0, "STATUS[4] after an rst_n pulse in test mode");
+    bist_scan(1'b0, ALL_MACROS);
+    test_mode_level = 1'b0;
+    wait_clocks(4);
 
     // the block still works
     register_write(REGISTER_FRAME, 32'd0);
