@@ -36,7 +36,7 @@ step() {
 # ----------------------------------------------------------------------
 
 step "reference model" python3 model/test_model.py
-step "lock, design, bench and mutants" signoff run signoff/rx_dfe.toml --only lock,design,bench,mutants --out build/rx_dfe/function
+step "lock, design, bench, coverage and mutants" signoff run signoff/rx_dfe.toml --only lock,design,bench,coverage,mutants --out build/rx_dfe/function
 step "synthesis" make synth
 step "layout through placement" make place
 step "equivalence of the placed netlist" make place-equiv
