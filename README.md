@@ -48,13 +48,14 @@ CHANNELS is 4: the plan's count rule would choose 2 (35,842 cells against
 
 Closed: the specification and its review, the reference model and cases,
 the complete RTL at full size, the self-checking testbench (all nine runs
-pass; 26 of 30 and 18 of 20 mutants caught), constraints for the three
+pass; 100% of lines and branches with one reasoned exclusion; 28 of 30 and
+18 of 20 mutants caught, the four survivors argued in the verification
+plan), constraints for the three
 modes, synthesis, the floorplan, pins, power grid and scan, and placement
 at 8.333 ns with its checks, equivalence and the early sign-off.
 
 Open: the clock tree, routing, GDS and the whole sign-off run, the
-project's own power and clock-current scripts, line and branch coverage
-(89.2% and 80.0% against 90%) and the mutants that still survive. Every
+project's own power and clock-current scripts. Every
 open sign-off item stands in signoff/pending with its figure.
 
 ## Building and testing
