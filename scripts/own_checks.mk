@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------
+# own_checks.mk: sign-off checks that the signoff command leaves out
+# ----------------------------------------------------------------------
+
+# Included after flow/flow.mk, whose paths, libraries and tool commands
+# it uses.
+
+OWN_CHECKS_DIR ?= $(BUILD_DIR)/own_checks
+FINAL_DIR      ?= $(BUILD_DIR)/final
+FINAL_DEF      ?= $(FINAL_DIR)/rx_dfe.def
+FINAL_GDS      ?= $(FINAL_DIR)/rx_dfe.gds
+FINAL_NETLIST  ?= $(FINAL_DIR)/rx_dfe.v
+SIGNOFF_OUT    ?= $(PROJECT_DIR)/build/signoff/rx_dfe
+SCAN_NETLIST   ?= $(FINAL_NETLIST)
+SIGNOFF_CONFIG ?= $(PROJECT_DIR)/signoff/rx_dfe.toml
+TOP_CELL       ?= rx_dfe
+RESET_NETLIST  ?= $(SYNTH_DIR)/rx_dfe.v
+
+SCRIPTS_DIR    = $(PROJECT_DIR)/scripts
+CASES_DIR      = $(PROJECT_DIR)/tests/cases
+FAULTS_DIR     = $(OWN_CHECKS_DIR)/faults
+
+STDCELL_LEF    = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEFS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+RCX_RULES      = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+OPENROAD_RUN   = openroad -no_init -no_splash -exit -threads 4
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+TYPICAL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+FAST_LIBS    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+CORNER_LIBS_slow = $(SLOW_LIBS)
+CORNER_LIBS_typ  = $(TYPICAL_LIBS)
+CORNER_LIBS_fast = $(FAST_LIBS)
+
+# capacitance of the kit's extraction rules at max, nominal and min RC,
+# as the sign-off run scales them
+CAP_SCALE_slow = 1.12
+CAP_SCALE_typ  = 1.0
+CAP_SCALE_fast = 0.88
+
+# The power run is at the typical corner, so its supply and pin loads
+# drive the clock trunk currents.
+POWER_LIBS = $(TYPICAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+OWN_CHECK_TARGETS = own-ir-taps own-current-density own-clock-trunk own-clock-slew own-topmetal2 \
+                    own-utilization own-scan-shift own-reset-x
+
+.PHONY: own-checks own-checks-faults $(OWN_CHECK_TARGETS)
+
+# every check runs, and any that fails fails the target
+own-checks:
+	@passed=0; failed=0; names=""; \
+	for check in $(OWN_CHECK_TARGETS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); names="$$names $$check"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	if [ $$failed -gt 0 ]; then echo "own-checks: FAIL:$$names"; exit 1; fi
+
+own-ir-taps:
+	python3 $(SCRIPTS_DIR)/signoff_ir_taps.py --ir $(SIGNOFF_OUT)/ir --power $(SIGNOFF_OUT)/power/instances.tsv \
+	  --config $(SIGNOFF_CONFIG) --liberty $(firstword $(POWER_LIBS)) --out $(OWN_CHECKS_DIR)
+
+own-current-density:
+	python3 $(SCRIPTS_DIR)/signoff_current_density.py --ir $(SIGNOFF_OUT)/ir --def $(FINAL_DEF) \
+	  --tech-lef $(TECH_LEF) --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
+	  --net VDD --net VSS --out $(OWN_CHECKS_DIR)
+
+own-clock-trunk:
+	mkdir -p $(OWN_CHECKS_DIR)
+	TRUNK_LEFS="$(LEFS)" TRUNK_LIBS="$(POWER_LIBS)" TRUNK_DEF=$(FINAL_DEF) TRUNK_SDC=$(SDC) SIGNOFF_MODE=func \
+	  TRUNK_TECH_LEF=$(TECH_LEF) TRUNK_RULES=$(RCX_RULES) TRUNK_OUT=$(OWN_CHECKS_DIR) \
+	  $(OPENROAD_RUN) $(SCRIPTS_DIR)/signoff_clock_trunk.tcl > $(OWN_CHECKS_DIR)/clock_trunk.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(OWN_CHECKS_DIR)/clock_trunk.log | tail -n 40; exit $$status
+
+# every corner and mode, one session each; the first extracts
+own-clock-slew:
+	mkdir -p $(OWN_CHECKS_DIR)/clock_slew
+	rm -f $(OWN_CHECKS_DIR)/clock_slew/rx_dfe.spef
+	@failed=0; \
+	for corner in slow typ fast; do \
+	  for mode in func shift bist; do \
+	    SLEW_LEFS="$(LEFS)" SLEW_DEF=$(FINAL_DEF) SLEW_SDC=$(SDC) SLEW_RULES=$(RCX_RULES) \
+	      SLEW_SPEF=$(OWN_CHECKS_DIR)/clock_slew/rx_dfe.spef SLEW_CORNER=$$corner SLEW_MODE=$$mode \
+	      SLEW_LIBS="$$(case $$corner in slow) echo $(CORNER_LIBS_slow);; typ) echo $(CORNER_LIBS_typ);; fast) echo $(CORNER_LIBS_fast);; esac)" \
+	      SLEW_CAP_SCALE=$$(case $$corner in slow) echo $(CAP_SCALE_slow);; typ) echo $(CAP_SCALE_typ);; fast) echo $(CAP_SCALE_fast);; esac) \
+	      SLEW_REPORT=$(OWN_CHECKS_DIR)/clock_slew/$${corner}_$$mode.csv \
+	      $(OPENROAD_RUN) $(SCRIPTS_DIR)/signoff_clock_slew.tcl > $(OWN_CHECKS_DIR)/clock_slew/$${corner}_$$mode.log 2>&1 \
+	      || failed=1; \
+	    grep -E '^(signoff_clock_slew|FAULT|slow|typ|fast|Error)' $(OWN_CHECKS_DIR)/clock_slew/$${corner}_$$mode.log \
+	      || { echo "signoff_clock_slew: FAIL, no verdict at $$corner $$mode"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+own-topmetal2:
+	python3 $(SCRIPTS_DIR)/signoff_topmetal2.py --gds $(FINAL_GDS) --top $(TOP_CELL) --markers $(OWN_CHECKS_DIR)/topmetal2_markers.gds
+
+own-utilization:
+	python3 $(SCRIPTS_DIR)/signoff_utilization.py --def $(FINAL_DEF) --lef $(TECH_LEF) --lef $(STDCELL_LEF) \
+	  $(addprefix --lef ,$(SRAM_LEFS))
+
+own-scan-shift:
+	python3 $(SCRIPTS_DIR)/signoff_scan_shift.py --netlist $(SCAN_NETLIST) --liberty $(firstword $(TYPICAL_LIBS)) \
+	  $(addprefix --lef ,$(SRAM_LEFS)) --simulator "$(SIM_RUN)" --work $(OWN_CHECKS_DIR)/scan_shift
+
+# the kit's cell and macro models, four-state
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(SRAM_MODELS)
+
+own-reset-x:
+	python3 $(SCRIPTS_DIR)/signoff_reset_x.py --netlist $(RESET_NETLIST) $(addprefix --model ,$(CELL_MODELS)) \
+	  --simulator "$(SIM_RUN)" --work $(OWN_CHECKS_DIR)/reset_x
+
+# ----------------------------------------------------------------------
+# Failures on bad inputs
+# ----------------------------------------------------------------------
+
+# Each bad input is made from the good one, and the check must fail on it
+# with the fault that was put in.
+own-checks-faults:
+	rm -rf $(FAULTS_DIR)
+	mkdir -p $(FAULTS_DIR)
+
+# IR drop over the limit, and a row that cannot be read
+	bash $(CASES_DIR)/ir_bad/make_bad_ir.sh $(SIGNOFF_OUT)/ir $(FAULTS_DIR)/ir_drop $(FAULTS_DIR)/ir_torn
+	! python3 $(SCRIPTS_DIR)/signoff_ir_taps.py --ir $(FAULTS_DIR)/ir_drop --power $(SIGNOFF_OUT)/power/instances.tsv \
+	  --config $(SIGNOFF_CONFIG) --liberty $(firstword $(POWER_LIBS)) --out $(FAULTS_DIR)/ir_drop \
+	  > $(FAULTS_DIR)/ir_drop.log
+	grep -F "FAULT: VDD drops" $(FAULTS_DIR)/ir_drop.log
+	! python3 $(SCRIPTS_DIR)/signoff_ir_taps.py --ir $(FAULTS_DIR)/ir_torn --power $(SIGNOFF_OUT)/power/instances.tsv \
+	  --config $(SIGNOFF_CONFIG) --liberty $(firstword $(POWER_LIBS)) --out $(FAULTS_DIR)/ir_torn \
+	  > $(FAULTS_DIR)/ir_torn.log
+	grep -F "cannot be read" $(FAULTS_DIR)/ir_torn.log
+
+# one strap segment over its current limit
+	bash $(CASES_DIR)/current_density_bad/make_bad_currents.sh $(SIGNOFF_OUT)/ir $(FAULTS_DIR)/currents
+	! python3 $(SCRIPTS_DIR)/signoff_current_density.py --ir $(FAULTS_DIR)/currents --def $(FINAL_DEF) \
+	  --tech-lef $(TECH_LEF) --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
+	  --net VDD --net VSS --out $(FAULTS_DIR)/currents > $(FAULTS_DIR)/current_density.log
+	grep -F "FAULT: VDD TopMetal1 grid" $(FAULTS_DIR)/current_density.log
+
+# clock trunk against DC limits a thousand times lower
+	bash $(CASES_DIR)/clock_trunk_bad/make_bad_lef.sh $(TECH_LEF) $(FAULTS_DIR)/low_limits.lef
+	! TRUNK_LEFS="$(LEFS)" TRUNK_LIBS="$(POWER_LIBS)" TRUNK_DEF=$(FINAL_DEF) TRUNK_SDC=$(SDC) SIGNOFF_MODE=func \
+	  TRUNK_TECH_LEF=$(FAULTS_DIR)/low_limits.lef TRUNK_RULES=$(RCX_RULES) TRUNK_OUT=$(FAULTS_DIR)/clock_trunk \
+	  $(OPENROAD_RUN) $(SCRIPTS_DIR)/signoff_clock_trunk.tcl > $(FAULTS_DIR)/clock_trunk.log 2>&1
+	grep -F "times the limit" $(FAULTS_DIR)/clock_trunk.log
+
+# clock-path slew limit of 1 ps, at one corner and mode
+	bash $(CASES_DIR)/clock_slew_bad/make_bad_sdc.sh $(SDC) $(FAULTS_DIR)/tight_slew.sdc
+	! SLEW_LEFS="$(LEFS)" SLEW_DEF=$(FINAL_DEF) SLEW_SDC=$(FAULTS_DIR)/tight_slew.sdc SLEW_RULES=$(RCX_RULES) \
+	  SLEW_SPEF=$(FAULTS_DIR)/rx_dfe.spef SLEW_CORNER=typ SLEW_MODE=func SLEW_LIBS="$(CORNER_LIBS_typ)" \
+	  SLEW_CAP_SCALE=$(CAP_SCALE_typ) SLEW_REPORT=$(FAULTS_DIR)/clock_slew.csv \
+	  $(OPENROAD_RUN) $(SCRIPTS_DIR)/signoff_clock_slew.tcl > $(FAULTS_DIR)/clock_slew.log 2>&1
+	grep -F "from constraints, clock clk" $(FAULTS_DIR)/clock_slew.log
+
+# two wide TopMetal2 lines 3 um apart
+	python3 $(CASES_DIR)/topmetal2_bad/make_bad_gds.py $(FINAL_GDS) $(FAULTS_DIR)/topmetal2.gds $(TOP_CELL)
+	! python3 $(SCRIPTS_DIR)/signoff_topmetal2.py --gds $(FAULTS_DIR)/topmetal2.gds --top $(TOP_CELL) \
+	  > $(FAULTS_DIR)/topmetal2.log
+	grep -F "FAULT: TM2.bR" $(FAULTS_DIR)/topmetal2.log
+
+# rows a quarter longer, so the core is too large
+	bash $(CASES_DIR)/utilization_bad/make_bad_def.sh $(FINAL_DEF) $(FAULTS_DIR)/utilization.def
+	! python3 $(SCRIPTS_DIR)/signoff_utilization.py --def $(FAULTS_DIR)/utilization.def --lef $(TECH_LEF) \
+	  --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) > $(FAULTS_DIR)/utilization.log
+	grep -F "lies outside" $(FAULTS_DIR)/utilization.log
+
+# one scan flop that never shifts
+	python3 $(CASES_DIR)/scan_bad/make_bad_netlist.py $(SCAN_NETLIST) $(FAULTS_DIR)/scan.v
+	! python3 $(SCRIPTS_DIR)/signoff_scan_shift.py --netlist $(FAULTS_DIR)/scan.v --liberty $(firstword $(TYPICAL_LIBS)) \
+	  $(addprefix --lef ,$(SRAM_LEFS)) --simulator "$(SIM_RUN)" --work $(FAULTS_DIR)/scan_shift > $(FAULTS_DIR)/scan_shift.log
+	grep -F "bits differ" $(FAULTS_DIR)/scan_shift.log
+
+# cfg_ready held by a register without reset
+	python3 $(CASES_DIR)/reset_bad/make_bad_netlist.py $(RESET_NETLIST) $(FAULTS_DIR)/reset.v
+	! python3 $(SCRIPTS_DIR)/signoff_reset_x.py --netlist $(FAULTS_DIR)/reset.v $(addprefix --model ,$(CELL_MODELS)) \
+	  --simulator "$(SIM_RUN)" --work $(FAULTS_DIR)/reset_x > $(FAULTS_DIR)/reset_x.log
+	grep -F "FAULT: cfg_ready is x" $(FAULTS_DIR)/reset_x.log
+	@echo "own-checks-faults: every check failed on its bad input"

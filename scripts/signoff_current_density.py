@@ -1,0 +1,466 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# signoff_current_density.py: supply grid current density against derated limits
+# ----------------------------------------------------------------------
+
+import argparse
+import csv
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+LOAD_SCALE = 1.25
+DERATING = 0.5
+BIN_UM = 20.0
+TOLERANCE_UM = 0.01
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+class InputError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+
+
+# ----------------------------------------------------------------------
+# Technology and cells
+# ----------------------------------------------------------------------
+
+def read_technology(path):
+    text = read_text(path)
+    layers, limits, vias = [], {}, {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1(?=\s)", text, re.M | re.S):
+        kind = re.search(r"\bTYPE\s+(\w+)", body)
+        if not kind or kind.group(1) not in ("ROUTING", "CUT"):
+            continue
+        layers.append((name, kind.group(1)))
+        if re.search(r"DCCURRENTDENSITY\s+AVERAGE\s+(WIDTH|CUTAREA)", body):
+            raise InputError(f"the DC limit of {name} is a table, which this check does not read")
+        match = re.search(r"DCCURRENTDENSITY\s+AVERAGE\s+([\d.eE+-]+)\s*;", body)
+        if match:
+            limits[name] = float(match.group(1))
+    if not layers:
+        raise InputError(f"{path} defines no routing or cut layer")
+
+    # fixed vias: cut shapes by layer
+    for name, body in re.findall(r"^VIA\s+(\S+)[^\n]*\n(.*?)^END\s+\1(?=\s)", text, re.M | re.S):
+        vias[name] = via_from_shapes(body, dict(layers))
+    return layers, limits, vias
+
+
+def via_from_shapes(body, kinds):
+    cuts, layer = [], None
+    for line in body.splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and kinds.get(layer) == "CUT":
+            numbers = [float(value) for value in words[1:] if value not in ("(", ")")]
+            cuts.append((layer, numbers[:4]))
+    if not cuts or len({layer for layer, _ in cuts}) != 1:
+        return None
+    boxes = [box for _, box in cuts]
+    return {"cut": cuts[0][0], "cuts": len(boxes),
+            "box": (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                    max(box[2] for box in boxes), max(box[3] for box in boxes))}
+
+
+def read_macro_pins(paths):
+    macros = {}
+    for path in paths:
+        text = read_text(path)
+        for name, body in re.findall(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1(?=\s)", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            if not size:
+                raise InputError(f"{path}: macro {name} has no SIZE")
+            shapes = []
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1(?=\s)", body, re.M | re.S):
+                if not re.search(r"\bUSE\s+(POWER|GROUND)\b", pin_body):
+                    continue
+                layer = None
+                for line in pin_body.splitlines():
+                    words = line.replace(";", " ").split()
+                    if words and words[0] == "LAYER":
+                        layer = words[1]
+                    elif words and words[0] == "RECT" and layer:
+                        shapes.append((pin, layer, tuple(float(value) for value in words[1:5])))
+            macros[name] = {"size": (float(size.group(1)), float(size.group(2))), "shapes": shapes}
+    return macros
+
+
+def orient(box, size, orientation):
+    x1, y1, x2, y2 = box
+    width, height = size
+    corners = [(x1, y1), (x2, y2)]
+    turn = {
+        "N": lambda x, y: (x, y),
+        "S": lambda x, y: (width - x, height - y),
+        "W": lambda x, y: (height - y, x),
+        "E": lambda x, y: (y, width - x),
+        "FN": lambda x, y: (width - x, y),
+        "FS": lambda x, y: (x, height - y),
+        "FW": lambda x, y: (y, x),
+        "FE": lambda x, y: (height - y, width - x),
+    }[orientation]
+    (a, b), (c, d) = (turn(*corner) for corner in corners)
+    return (min(a, c), min(b, d), max(a, c), max(b, d))
+
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+def def_section(text, name, required=True):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.M | re.S)
+    if not match:
+        if required:
+            raise InputError(f"the DEF has no whole {name} section")
+        return ""
+    return match.group(1)
+
+
+def read_def_vias(section, units, kinds):
+    vias = {}
+    for statement in re.split(r";\s*\n", section):
+        statement = statement.strip()
+        if not statement.startswith("-"):
+            continue
+        name = statement.split()[1]
+        rowcol = re.search(r"\+\s*ROWCOL\s+(\d+)\s+(\d+)", statement)
+        if rowcol:
+            cut_size = re.search(r"\+\s*CUTSIZE\s+(\d+)\s+(\d+)", statement)
+            spacing = re.search(r"\+\s*CUTSPACING\s+(\d+)\s+(\d+)", statement)
+            layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
+            origin = re.search(r"\+\s*ORIGIN\s+(-?\d+)\s+(-?\d+)", statement)
+            if not (cut_size and spacing and layers):
+                raise InputError(f"the DEF via {name} lacks its cut size, spacing or layers")
+            rows, columns = int(rowcol.group(1)), int(rowcol.group(2))
+            width = (columns * int(cut_size.group(1)) + (columns - 1) * int(spacing.group(1))) / units
+            height = (rows * int(cut_size.group(2)) + (rows - 1) * int(spacing.group(2))) / units
+            shift = (int(origin.group(1)) / units, int(origin.group(2)) / units) if origin else (0.0, 0.0)
+            vias[name] = {"cut": layers.group(2), "cuts": rows * columns,
+                          "box": (shift[0] - width / 2, shift[1] - height / 2, shift[0] + width / 2, shift[1] + height / 2)}
+            continue
+        cuts = []
+        for layer, *numbers in re.findall(r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+            if kinds.get(layer) == "CUT":
+                cuts.append([int(value) / units for value in numbers])
+        if not cuts:
+            raise InputError(f"the DEF via {name} has no cut that this check can read")
+        vias[name] = {"cut": [layer for layer, *_ in re.findall(r"\+\s*RECT\s+(\S+)", statement) if kinds.get(layer) == "CUT"][0],
+                      "cuts": len(cuts),
+                      "box": (min(box[0] for box in cuts), min(box[1] for box in cuts),
+                              max(box[2] for box in cuts), max(box[3] for box in cuts))}
+    return vias
+
+
+def read_special_wires(section, units, nets):
+    wires, placed_vias, pin_names = defaultdict(list), defaultdict(list), defaultdict(set)
+    for statement in re.split(r";\s*\n", section):
+        statement = statement.strip()
+        if not statement.startswith("-"):
+            continue
+        net = statement.split()[1]
+        if net not in nets:
+            continue
+        pin_names[net] = set(re.findall(r"\(\s*\*\s+(\S+)\s*\)", statement.split("+")[0]))
+
+        # paths with their width, and vias at their last point
+        for piece in re.split(r"\bNEW\b|\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\b", statement)[1:]:
+            tokens = re.findall(r"[()]|[^\s()]+", piece)
+            if len(tokens) < 2 or not tokens[1].isdigit():
+                continue
+            layer, width = tokens[0], int(tokens[1]) / units
+            points, position = [], 2
+            while position < len(tokens):
+                token = tokens[position]
+                if token == "+":
+                    position += 3
+                elif token == "(":
+                    closing = tokens.index(")", position)
+                    values = tokens[position + 1:closing]
+                    x = points[-1][0] if values[0] == "*" else int(values[0]) / units
+                    y = points[-1][1] if values[1] == "*" else int(values[1]) / units
+                    points.append((x, y))
+                    position = closing + 1
+                else:
+                    if points:
+                        placed_vias[net].append((token, points[-1]))
+                    position += 1
+            half = width / 2
+            for first, second in zip(points, points[1:]):
+                box = (min(first[0], second[0]) - half, min(first[1], second[1]) - half,
+                       max(first[0], second[0]) + half, max(first[1], second[1]) + half)
+                wires[net].append((layer, box, "grid"))
+
+        for layer, *numbers in re.findall(r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+            values = [int(value) / units for value in numbers]
+            wires[net].append((layer, (min(values[0], values[2]), min(values[1], values[3]),
+                                       max(values[0], values[2]), max(values[1], values[3])), "grid"))
+    return wires, placed_vias, pin_names
+
+
+def read_supply_pins(section, units, nets, wires):
+    turn = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+            "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+    for statement in re.split(r";\s*\n", section):
+        statement = statement.strip()
+        net = re.search(r"\+\s*NET\s+(\S+)", statement)
+        if not statement.startswith("-") or not net or net.group(1) not in nets:
+            continue
+        for port in re.split(r"\+\s*PORT\b", statement):
+            place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", port)
+            shapes = re.findall(r"\+\s*LAYER\s+(\S+)(?:\s+MASK\s+\d+|\s+SPACING\s+\d+|\s+DESIGNRULEWIDTH\s+\d+)*"
+                                r"\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+            if not shapes:
+                continue
+            if not place or place.group(3) not in turn:
+                raise InputError(f"a pin of {net.group(1)} is not placed")
+            origin = (int(place.group(1)), int(place.group(2)))
+            for layer, *numbers in shapes:
+                corners = [turn[place.group(3)](int(numbers[0]), int(numbers[1])), turn[place.group(3)](int(numbers[2]), int(numbers[3]))]
+                xs = [(corner[0] + origin[0]) / units for corner in corners]
+                ys = [(corner[1] + origin[1]) / units for corner in corners]
+                wires[net.group(1)].append((layer, (min(xs), min(ys), max(xs), max(ys)), "grid"))
+
+
+def read_macro_instances(section, units, macros):
+    placed = []
+    for statement in re.split(r";\s*\n", section):
+        statement = statement.strip()
+        if not statement.startswith("-"):
+            continue
+        words = statement.split()
+        if words[2] not in macros:
+            continue
+        match = re.search(r"\+\s*(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", statement)
+        if not match or match.group(3) not in ORIENTATIONS:
+            raise InputError(f"the macro {words[1]} is not placed")
+        placed.append((words[1], words[2], int(match.group(1)) / units, int(match.group(2)) / units, match.group(3)))
+    return placed
+
+
+class Index:
+    def __init__(self):
+        self.bins = defaultdict(list)
+
+    def add(self, layer, box, item, margin=1.0):
+        for column in range(math.floor((box[0] - margin) / BIN_UM), math.floor((box[2] + margin) / BIN_UM) + 1):
+            for row in range(math.floor((box[1] - margin) / BIN_UM), math.floor((box[3] + margin) / BIN_UM) + 1):
+                self.bins[(layer, column, row)].append((box, item))
+
+    def at(self, layer, point):
+        return self.bins.get((layer, math.floor(point[0] / BIN_UM), math.floor(point[1] / BIN_UM)), [])
+
+
+def inside(point, box, margin=TOLERANCE_UM):
+    return box[0] - margin <= point[0] <= box[2] + margin and box[1] - margin <= point[1] <= box[3] + margin
+
+
+# ----------------------------------------------------------------------
+# Segments
+# ----------------------------------------------------------------------
+
+def read_segments(path):
+    try:
+        with open(path, newline="") as stream:
+            rows = csv.reader(stream)
+            header = next(rows, None)
+            if not header or len(header) != 7 or "Current" not in header[6]:
+                raise InputError(f"{path} does not start with the seven columns of a segment table")
+            segments = []
+            for number, row in enumerate(rows, start=2):
+                try:
+                    segments.append(((row[0], float(row[1]), float(row[2])), (row[3], float(row[4]), float(row[5])), float(row[6])))
+                except (IndexError, ValueError):
+                    raise InputError(f"{path} line {number} cannot be read: {','.join(row)[:80]}")
+                if not math.isfinite(segments[-1][2]):
+                    raise InputError(f"{path} line {number} gives the current {row[6]}")
+    except OSError as error:
+        raise InputError(f"cannot read the segments: {error}")
+    if not segments:
+        raise InputError(f"{path} holds no segment")
+    return segments
+
+
+def wire_width(index, layer, first, second):
+    horizontal = abs(first[1] - second[1]) <= abs(first[0] - second[0])
+    best = None
+    for box, kind in index.at(layer, ((first[0] + second[0]) / 2, (first[1] + second[1]) / 2)):
+        if inside(first, box) and inside(second, box):
+            along = box[2] - box[0] if horizontal else box[3] - box[1]
+            across = box[3] - box[1] if horizontal else box[2] - box[0]
+            if best is None or along > best[0]:
+                best = (along, across, kind)
+    if best:
+        return best[1], best[2]
+
+    # The solver joins a rail to the cells' own pin shapes along it, and
+    # rail current runs through such joins, so a join that touches the grid
+    # takes the grid wire's width. A join between two pin shapes takes
+    # the narrower.
+    ends = []
+    for point in (first, second):
+        shapes = [(min(box[2] - box[0], box[3] - box[1]), kind) for box, kind in index.at(layer, point) if inside(point, box)]
+        if not shapes:
+            return None
+        grid = [shape for shape in shapes if shape[1] == "grid"]
+        ends.append(max(grid or shapes))
+    grid = [end for end in ends if end[1] == "grid"]
+    return min(grid or ends)
+
+
+def via_cuts(index, cut, first, second):
+    for point in (second, first):
+        for box, via in index.at(cut, point):
+            if inside(point, box, 0.5):
+                return via
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Supply grid current density at 1.25 times the workload against half the DC limit.")
+    parser.add_argument("--ir", required=True, help="folder of NET.current.csv")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF")
+    parser.add_argument("--net", action="append", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        layers, limits, lef_vias = read_technology(arguments.tech_lef)
+        kinds = dict(layers)
+        order = [name for name, _ in layers]
+        macros = read_macro_pins(arguments.lef)
+        text = read_text(arguments.def_file)
+        units_match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        if not units_match:
+            raise InputError("the DEF states no units")
+        units = float(units_match.group(1))
+        def_vias = {**lef_vias, **read_def_vias(def_section(text, "VIAS", required=False), units, kinds)}
+        wires, placed_vias, pin_names = read_special_wires(def_section(text, "SPECIALNETS"), units, set(arguments.net))
+        read_supply_pins(def_section(text, "PINS"), units, set(arguments.net), wires)
+        instances = read_macro_instances(def_section(text, "COMPONENTS"), units, macros)
+        segments = {net: read_segments(Path(arguments.ir) / f"{net}.current.csv") for net in arguments.net}
+    except InputError as error:
+        print(f"signoff_current_density: FAIL, {error}")
+        return 1
+
+    faults = []
+    for net in arguments.net:
+        if not wires[net]:
+            faults.append(f"the DEF has no special wires of {net}")
+    for layer in order:
+        if layer not in limits and any(layer == wire[0] for net in arguments.net for wire in wires[net]):
+            faults.append(f"the technology LEF sets no DC limit for {layer}")
+
+    # worst ratio per net, layer and kind
+    worst, counts = {}, defaultdict(int)
+    unmatched = defaultdict(int)
+    for net in arguments.net:
+        index = Index()
+        for layer, box, kind in wires[net]:
+            index.add(layer, box, kind)
+        for name, master, x, y, orientation in instances:
+            for pin, layer, box in macros[master]["shapes"]:
+                if pin not in pin_names[net]:
+                    continue
+                placed_box = orient(box, macros[master]["size"], orientation)
+                moved = (placed_box[0] + x, placed_box[1] + y, placed_box[2] + x, placed_box[3] + y)
+                index.add(layer, moved, "cell pin")
+        for via, point in placed_vias[net]:
+            if via not in def_vias or def_vias[via] is None:
+                faults.append(f"{net} places the via {via}, which neither the DEF nor the LEF defines")
+                continue
+            definition = def_vias[via]
+            box = definition["box"]
+            index.add(definition["cut"], (box[0] + point[0], box[1] + point[1], box[2] + point[0], box[3] + point[1]), definition)
+
+        for first, second, amperes in segments[net]:
+            milliamperes = LOAD_SCALE * amperes * 1e3
+            if first[0] == second[0]:
+                layer = first[0]
+                found = wire_width(index, layer, first[1:], second[1:])
+                if not found:
+                    unmatched[(net, layer)] += 1
+                    continue
+                width, kind = found
+                if width <= 0:
+                    faults.append(f"{net} has a wire of no width on {layer} at ({first[1]:g}, {first[2]:g})")
+                    continue
+                density, unit = milliamperes / width, "mA/um"
+                where = f"{width:.2f} um wide at ({first[1]:.2f}, {first[2]:.2f})-({second[1]:.2f}, {second[2]:.2f})"
+            else:
+                low, high = sorted((order.index(first[0]), order.index(second[0]))) if first[0] in order and second[0] in order else (None, None)
+                cuts = [name for name in order[low + 1:high] if kinds[name] == "CUT"] if low is not None else []
+                if len(cuts) != 1:
+                    faults.append(f"{net} has a via between {first[0]} and {second[0]}, which are not adjacent metals")
+                    continue
+                layer = cuts[0]
+                via = via_cuts(index, layer, first[1:], second[1:])
+                if not via:
+                    unmatched[(net, layer)] += 1
+                    continue
+                kind = "via"
+                density, unit = milliamperes / via["cuts"], "mA/cut"
+                where = f"{via['cuts']} cuts at ({second[1]:.2f}, {second[2]:.2f})"
+            if layer not in limits:
+                faults.append(f"the technology LEF sets no DC limit for {layer}")
+                continue
+            ratio = density / (DERATING * limits[layer])
+            key = (net, layer, kind)
+            counts[key] += 1
+            if key not in worst or ratio > worst[key][0]:
+                worst[key] = (ratio, density, unit, milliamperes, where)
+
+    for (net, layer), count in sorted(unmatched.items()):
+        faults.append(f"{count} segments of {net} on {layer} lie on no wire, via or pin of the layout")
+
+    lines = [f"current at {LOAD_SCALE:g} times the workload, limit {DERATING:g} times the technology LEF's DC limit", ""]
+    header = f"{'net':<5} {'layer':<10} {'kind':<10} {'items':>7} {'mA':>8} {'density':>9} {'unit':<7} {'limit':>6} {'ratio':>6}  worst at"
+    lines += [header, "-" * len(header)]
+    rows = []
+    for (net, layer, kind), (ratio, density, unit, milliamperes, where) in sorted(worst.items(), key=lambda entry: (entry[0][0], order.index(entry[0][1]), entry[0][2])):
+        limit = DERATING * limits[layer]
+        count = counts[(net, layer, kind)]
+        lines.append(f"{net:<5} {layer:<10} {kind:<10} {count:>7} {milliamperes:>8.3f} {density:>9.3f} {unit:<7} {limit:>6.2f} {ratio:>6.3f}  {where}")
+        rows.append({"net": net, "layer": layer, "kind": kind, "items": count, "worst_ma": f"{milliamperes:.6g}",
+                     "density": f"{density:.6g}", "unit": unit, "limit": f"{limit:g}", "ratio": f"{ratio:.4f}", "at": where})
+        if ratio > 1.0 and kind != "cell pin":
+            faults.append(f"{net} {layer} {kind}: {density:.3f} {unit} is {ratio:.2f} times the limit of {limit:g}, {where}")
+    if not any(kind != "cell pin" for _, _, kind in worst):
+        faults.append("no segment of the grid was judged")
+    lines += ["", "Cell pin rows are the cells' and macros' own metal, which the solver joins to the rails; they are",
+              "shown, not judged."]
+
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    with open(out / "current_density.csv", "w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=["net", "layer", "kind", "items", "worst_ma", "density", "unit", "limit", "ratio", "at"])
+        writer.writeheader()
+        writer.writerows(rows)
+    (out / "current_density.txt").write_text("\n".join(lines) + "\n")
+
+    print("\n".join(lines))
+    faults = list(dict.fromkeys(faults))
+    for fault in faults:
+        print(f"FAULT: {fault}")
+    if faults:
+        print(f"signoff_current_density: FAIL, {len(faults)} faults")
+        return 1
+    print(f"signoff_current_density: PASS, worst ratio {max(entry[0] for key, entry in worst.items() if key[2] != 'cell pin'):.3f}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
