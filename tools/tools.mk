@@ -50,4 +50,13 @@ LAYOUT_SCRIPT = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS)
 
 EQUIV_RUN = TOOL_SYNTH=$(SYNTH_TOOL) TOOL_EQUIV=$(EQUIV_TOOL) bash $(TOOLS_DIR)/equivalence.sh
 
+# ----------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------
+
+SIM_TOOL ?= poppy
+
+# four-state run of a file list and a top: $(SIM_RUN) FILES TOP
+SIM_RUN = TOOL_SIM=$(SIM_TOOL) bash $(TOOLS_DIR)/simulate.sh
+
 endif
