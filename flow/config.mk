@@ -71,3 +71,10 @@ export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------
+
+include $(FLOW_DIR)/clock.mk
+include $(FLOW_DIR)/route.mk

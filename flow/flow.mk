@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow.mk: synthesis, placement and their checks
+# flow.mk: synthesis to GDS, layout checks and sign-off
 # ----------------------------------------------------------------------
 
 PROJECT_DIR := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))))
@@ -42,6 +42,7 @@ SYNTH_DIR       = $(BUILD_DIR)/synth
 PLACED_DIR      = $(BUILD_DIR)/placed
 REPORT_DIR      = $(BUILD_DIR)/reports
 LAYOUT_RESULTS  = $(BUILD_DIR)/layout/results/ihp-sg13g2/rx_dfe/base
+LAYOUT_REPORTS  = $(BUILD_DIR)/layout/reports/ihp-sg13g2/rx_dfe/base
 PLACED_DEF      = $(PLACED_DIR)/rx_dfe.def
 
 export PLACED_DIR
@@ -125,3 +126,85 @@ place-picture: $(PLACED_DEF)
 # constraints of every mode on the placed layout
 early: $(PLACED_DEF)
 	cd $(PROJECT_DIR) && signoff run signoff/rx_dfe.toml --early $(PLACED_DEF) --out $(BUILD_DIR)/early
+
+# ----------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------
+
+.PHONY: cts grt route final gds layout route-picture
+
+CTS_DB     = $(LAYOUT_RESULTS)/4_cts.odb
+GRT_DB     = $(LAYOUT_RESULTS)/5_1_grt.odb
+ROUTE_DB   = $(LAYOUT_RESULTS)/5_route.odb
+FINAL_DIR  = $(BUILD_DIR)/final
+FINAL_DEF  = $(FINAL_DIR)/rx_dfe.def
+FINAL_GDS  = $(FINAL_DIR)/rx_dfe.gds
+RUNS_DIR   = $(PROJECT_DIR)/runs
+
+CLOCK_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,clock.mk clock_tree.tcl clock_repair.tcl clock_report.tcl macro_pins.tcl)
+ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,route.mk route_capacity.tcl global_route.tcl check_overflow.py)
+
+# Each stage starts from the database of the one before, so a change
+# reruns only the stages from its own on.
+$(CTS_DB): $(PLACED_DEF) $(CLOCK_SCRIPTS) $(SDC)
+	$(LAYOUT_FLOW) do-cts
+	grep -F "Worst port skew" $(REPORT_DIR)/clock_tree.rpt
+
+cts: $(CTS_DB)
+
+# The detailed route starts only from a global route without overflow.
+$(GRT_DB): $(CTS_DB) $(ROUTE_SCRIPTS)
+	rm -f $(GRT_DB) $(LAYOUT_REPORTS)/congestion*.rpt $(REPORT_DIR)/global_route.rpt
+	$(LAYOUT_FLOW) do-5_1_grt
+	python3 $(PROJECT_DIR)/flow/check_overflow.py $(LAYOUT_REPORTS) $(REPORT_DIR)/global_route.rpt
+	head -n 3 $(REPORT_DIR)/global_route.rpt
+
+grt: $(GRT_DB)
+
+$(ROUTE_DB): $(GRT_DB)
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(ROUTE_DB)
+
+$(FINAL_DEF): $(ROUTE_DB)
+	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/rx_dfe.v
+
+final: $(FINAL_DEF)
+
+# The flow's KLayout merge streams the DEF with the cells' and macros'
+# own layouts.
+$(FINAL_GDS): $(FINAL_DEF)
+	$(LAYOUT_FLOW) do-gds
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
+
+gds: $(FINAL_GDS)
+
+layout: $(FINAL_GDS)
+
+route-picture: $(FINAL_DEF)
+	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(RUNS_DIR)/routed.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl > $(REPORT_DIR)/route_picture.log 2>&1 \
+	  || { tail -n 20 $(REPORT_DIR)/route_picture.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+.PHONY: signoff power-sources
+
+# The project's own sign-off scripts run behind the whole sign-off run
+# through this target, which they define.
+OWN_CHECKS ?= own-checks
+
+# Both parts always run, and either failing fails the target.
+signoff: $(FINAL_GDS)
+	cd $(PROJECT_DIR) && signoff run signoff/rx_dfe.toml; status=$$?; \
+	  $(MAKE) --no-print-directory -C $(PROJECT_DIR) $(OWN_CHECKS) || status=1; \
+	  exit $$status
+
+# feed points of [power] in signoff/rx_dfe.toml, from the final DEF
+power-sources: $(FINAL_DEF)
+	python3 $(PROJECT_DIR)/flow/power_sources.py $(FINAL_DEF)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# picture.tcl: placed layout as a PNG
+# picture.tcl: layout as a PNG
 # ----------------------------------------------------------------------
 
 foreach lef $::env(PICTURE_LEFS) {
@@ -8,7 +8,11 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # cells, macros and pins without the supply grid
-save_image -width 1000 \
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \

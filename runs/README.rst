@@ -17,7 +17,25 @@ Table 1. Runs.
 run        commit   stage reached          WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (mm2)
 =========  =======  =====================  =========  ========  =========  ========  =====  ===========
 place_01   cd8d17f  detailed placement     0          0         \-         \-        \-     4.847
+route_01   2bf73ec  global route           0          0         +0.100     114 to 0  \-     4.847
+route_02   2bf73ec  whole sign-off         0          0         -0.004     0         2      4.847
+route_03   07ceb80  whole sign-off         0          0         +0.066     0         0      4.848
 =========  =======  =====================  =========  ========  =========  ========  =====  ===========
 
-Hold is not judged before the clock tree, and routing figures start with
-the first routed run.
+Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
+hold are the sign-off run's, over every mode and corner, and DRC counts
+the markers of the kit's deck. The routing figures of route_01 are those
+of its global routes.
+
+The runs stand for these states of the project:
+
+- place_01: commit cd8d17f, placement flow as committed there.
+- route_01: the placed netlist of commit 2bf73ec, taken through trials of
+  the clock tree and the global route in a scratch build.
+- route_02: commit 2bf73ec with the clock tree and routing stages of
+  route_01, synthesis to GDS, and the first whole sign-off run.
+- route_03: commit 07ceb80 (RTL of 7ffc255) with the fixes of route_02,
+  synthesis to GDS, and the whole sign-off run recorded in signoff.csv.
+
+routed.png is the final layout of route_03, and signoff_excerpt.txt holds
+the summary lines of its sign-off report.
