@@ -5,7 +5,7 @@
 include = "signoff/rx_dfe.limits.toml"
 design  = "design.json"
 
-# The build folder can be another one's: -D build=FOLDER.
+# another build folder with -D build=FOLDER
 [vars]
 build = "build/rx_dfe"
 
