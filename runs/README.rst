@@ -19,7 +19,7 @@ run        commit   stage reached          WNS (ns)   TNS (ns)  hold (ns)  overf
 place_01   cd8d17f  detailed placement     0          0         \-         \-        \-     4.847
 route_01   2bf73ec  global route           0          0         +0.100     114 to 0  \-     4.847
 route_02   2bf73ec  whole sign-off         0          0         -0.004     0         2      4.847
-route_03   07ceb80  whole sign-off         0          0         +0.066     0         0      4.848
+route_03   fa50150  whole sign-off         0          0         +0.066     0         0      4.848
 =========  =======  =====================  =========  ========  =========  ========  =====  ===========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -34,8 +34,12 @@ The runs stand for these states of the project:
   the clock tree and the global route in a scratch build.
 - route_02: commit 2bf73ec with the clock tree and routing stages of
   route_01, synthesis to GDS, and the first whole sign-off run.
-- route_03: commit 07ceb80 (RTL of 7ffc255) with the fixes of route_02,
-  synthesis to GDS, and the whole sign-off run recorded in signoff.csv.
+- route_03: RTL of commit 7ffc255 and the flow as committed in fa50150
+  (the fixes of route_02), synthesis to GDS, and the whole sign-off run
+  recorded in signoff.csv.
 
 routed.png is the final layout of route_03, and signoff_excerpt.txt holds
 the summary lines of its sign-off report.
+
+The RTL was frozen at commit 7ffc255 after route_03: its layout passed the
+whole sign-off run with coverage and mutants in CI.

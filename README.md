@@ -10,7 +10,7 @@ A sequencer configures the block over a 32-bit packet link, and memory
 BIST over all 13 SRAM macros runs from the chip's TAP through a block test
 data register.
 
-![rx_dfe after placement: the bank row in four facing pairs, the FFT delay lines east of it, the window SRAM in the south band](runs/placed.png)
+![rx_dfe routed: the bank row in four facing pairs across the upper core, the FFT delay lines east of it, the window SRAM and the data path in the south band](runs/rx_dfe_small.png)
 
 The design is described in doc/: the design specification (doc/spec.rst),
 the interface specification (doc/interface.rst), the plan review
@@ -20,43 +20,65 @@ verification plan (doc/verification.rst) and the integration notes
 
 ## Targets and results
 
-The block is **not signed off**. The table gives each target of the
-specification with the latest measured figure and the run and commit that
-produced it.
+The whole sign-off run gives SIGNOFF PASS, but the block is **not signed
+off**: the project's own current-density check still fails (see Status).
+The table gives each target with its measured figure and the run that
+produced it. route_03 is the layout of the RTL at commit 7ffc255 built by
+the flow of commit fa50150, with the whole sign-off run recorded in
+runs/signoff.csv.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| clk at slow, 1.08 V, 125 C | 8.333 ns (120 MHz) | placed: WNS 0, worst slack +0.086 ns, ideal clocks | place_01, cd8d17f |
-| tck | 50 ns, asynchronous | met at placement | place_01, cd8d17f |
-| scan shift | 33.333 ns on clk | shift mode timed at placement, no violation | place_01, cd8d17f |
-| uncertainty | setup 0.25 ns, hold 50 ps | in the constraints; sign-off sdc check passes | early sign-off, 34a5e39 |
-| modes | func, shift, memory BIST | all three timed and checked at placement | place_01, cd8d17f |
-| port budgets | north 3.3 ns, south 4.2 ns, test ports 25 ns | in the constraints; sign-off sdc check passes | early sign-off, 34a5e39 |
-| utilization | 53% | 53.0% at the floorplan, 54.0% placed | place_01, cd8d17f |
-| throughput | 512 bins a chirp every 2,048 cycles | chirp_cycles 2048, chirp_bins 512 | bench workload, 26c247a |
-| size | about 32,000 cells | 40,908 synthesized (CHANNELS = 4) | synthesis, 34a5e39 |
-| static IR drop | 2% at 1.25 x peak, 1.6% at the workload | not measured yet | |
-| supply current density | under 50% of the LEF DC limit at 1.25 x | not measured yet | |
-| clock trunk current | under the same derated limit | not measured yet | |
-| BIST on the final netlist | passes | passes on the RTL; netlist not run yet | bench bist, 26c247a |
+| clk at slow, 1.08 V, 125 C | 8.333 ns (120 MHz) | setup slack +0.926 ns, every mode and corner | route_03, sign-off |
+| hold | 50 ps uncertainty | hold slack +0.066 ns (fast corner) | route_03, sign-off |
+| tck | 50 ns, asynchronous | met in every mode and corner | route_03, sign-off |
+| scan shift | 33.333 ns on clk | setup +1.697 ns, hold +0.078 ns | route_03, sign-off |
+| modes | func, shift, memory BIST | all three at slow, typical and fast: 60 of 60 slack items | route_03, sign-off |
+| port budgets | north 3.3 ns, south 4.2 ns, test ports 25 ns | sdc and constrained checks pass; port skew 0.075 ns (limit 0.5) | route_03, sign-off |
+| utilization | 53% | 53.0% at the floorplan, 55.7% routed | route_03, own check |
+| static IR drop | 1.6% at the workload (2% at 1.25 x) | 1.243% (VSS), 0.966% (VDD); figures at each of the five taps per rail from make own-checks | route_03, sign-off and own check |
+| supply current density | under 50% of the LEF DC limit at 1.25 x | **fails**: Metal1 rails 2.23 x (VSS) and 2.02 x (VDD) the derated limit, VSS TopVia1 1.32 x | route_03, own check |
+| clock trunk current | under the same derated limit | worst 0.174 of it (east spine) | route_03, own check |
+| TopMetal2 | left to the chip | no shape drawn | route_03, own check |
+| throughput | 512 bins a chirp every 2,048 cycles | chirp_cycles 2048, chirp_bins 512 | bench workload |
+| size | about 32,000 cells | 40,952 synthesized (CHANNELS = 4) | route_03, sign-off |
+| BIST on the final netlist | passes | bench bist passes on the final netlist (gatesim) | route_03, sign-off |
+| verification | 90% lines and branches; mutant bars | 100% and 100%; 28 of 30 and 18 of 20 mutants | route_03, sign-off |
 
+Power on the sustained workload is 88.4 mW at the typical corner.
 CHANNELS is 4: the plan's count rule would choose 2 (35,842 cells against
-40,908), but two channels give 256 bins a chirp, below the required 512
-(design specification, Section 11).
+40,908 before scan), but two channels give 256 bins a chirp, below the
+required 512 (design specification, Section 11).
 
 ## Status
 
-Closed: the specification and its review, the reference model and cases,
-the complete RTL at full size, the self-checking testbench (all nine runs
-pass; 100% of lines and branches with one reasoned exclusion; 28 of 30 and
-18 of 20 mutants caught, the four survivors argued in the verification
-plan), constraints for the three
-modes, synthesis, the floorplan, pins, power grid and scan, and placement
-at 8.333 ns with its checks, equivalence and the early sign-off.
+The RTL is frozen at commit 7ffc255, the RTL of the signed-off layout;
+from there on an RTL change needs a reason from a report, a review or a
+failing test.
 
-Open: the clock tree, routing, GDS and the whole sign-off run, the
-project's own power and clock-current scripts. Every
-open sign-off item stands in signoff/pending with its figure.
+Closed: the specification and its review, the reference model and cases,
+the complete RTL at full size, the self-checking testbench (nine runs;
+100% of lines and branches with one reasoned exclusion; the four surviving
+mutants are argued in the verification plan), constraints for the three
+modes, synthesis, floorplan, pins, power grid, scan, clock tree, routing,
+GDS, the whole sign-off run (SIGNOFF PASS) and seven of the eight own
+sign-off scripts.
+
+Open, each with its figure in signoff/pending or below:
+
+- Grid current density (signoff/pending). Each Metal1 rail is fed only
+  where a TopMetal1 strap crosses it, so its segments carry too much
+  current next to the via stacks. The power grid needs a change.
+- The hand-off views beyond the GDS and the final netlist (abstract LEF,
+  Liberty timing model per corner, SPEF, SDC) have no make target yet.
+- Scan chains 5 and 6 end on cube bank read registers, which take SRAM
+  data, so scan_out[6:5] is unknown in functional mode after reset on the
+  stitched netlist. The reset-from-X script judges the synthesized netlist,
+  where scan_out is tied low.
+- The designed clock structure is built in part: the ribs are single
+  wires on the double-width rule without buffers along them, and the
+  padding buffers stand at the columns in the south band (runs/route_03.rst).
+- Metal density rules are not run and no metal fill is drawn.
 
 ## Building and testing
 
@@ -64,16 +86,18 @@ The test command, which CI runs from .ci/run, is
 
     make check
 
-It runs the model's self-test, the sign-off command's lock, design, bench
-and mutant checks, synthesis, the layout flow through placement with its
-checks in every mode, equivalence of the placed netlist with the RTL, the
-early sign-off and the floorplan and scan check, in about five minutes.
-Other targets: `make bench` (the testbench alone), `make cases` (the
-reference model's test cases), `make synth-sizes` (cells by unit at four
-and two channels) and `make place-picture`.
+It runs the model's self-test, the sign-off command's lock, design, bench,
+coverage and mutant checks, synthesis, the layout flow through placement
+with its checks in every mode, equivalence of the placed netlist with the
+RTL, the early sign-off and the floorplan and scan check, in about eight
+minutes. `make signoff` rebuilds the block from synthesis to GDS, runs the
+whole sign-off and then the project's own scripts (`make own-checks`,
+whose bad-input tests are `make own-checks-faults`). Other targets:
+`make bench`, `make cases`, `make synth-sizes`, `make place-picture` and
+`make route-picture`.
 
 The project needs the installed sign-off command (`signoff`), OpenROAD,
-OpenROAD-flow-scripts, Verilator, the IHP SG13G2 kit and the team's
-synthesis, layout, simulation and equivalence tools. Which tool runs each
-step, their versions and their settings are given in tools/README.rst;
+OpenROAD-flow-scripts, Verilator, KLayout, the IHP SG13G2 kit and the
+team's synthesis, layout, simulation and equivalence tools. Which tool runs
+each step, their versions and their settings are given in tools/README.rst;
 everything that names those tools lives in tools/.
