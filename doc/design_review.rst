@@ -85,6 +85,14 @@ N4     high      After trst_n in mid-run the old run went on A falling request a
 2 Status
 ========
 
-The cover named in Table 1 for R10 to R15 comes from the layout flow. The
-state of each run is given in the runs table of rx_dfe Runs and the open
-items in signoff/pending.
+Every bench run named in Table 1 passes on the RTL and, in the sign-off
+run's gate-level simulation, on the synthesized and final netlists. For
+R10 to R15 the layout runs give these results (rx_dfe Runs, route_03):
+the placement density map shows the FFT arithmetic under the FFT row (R10);
+the global route ends with no overflow and the floorplan check passes
+(R11); port skew is 0.075 ns against the 0.5 ns limit (R12); every rib's
+insertion delay lies between 1.778 and 1.847 ns at the slow corner (R13);
+the sign-off macros, grid and ir checks pass, with a drop of 1.243% (R14,
+R15). Per-tap IR figures come from the project's own script; its
+current-density companion still fails on the Metal1 rails, an item of the
+grid that no finding of the review foresaw.
