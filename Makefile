@@ -33,6 +33,7 @@ bench:
 
 include flow/flow.mk
 include scripts/own_checks.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -79,6 +79,47 @@ describes.
 6 Hand-off views
 ================
 
-The Makefile builds the GDS, the abstract LEF, the Liberty timing model
-per corner, the scan-inserted netlist, the SPEF and the SDC. Their state
-is given in the README's status section.
+The views for chip integration are written from the signed-off layout
+into build/rx_dfe/handoff by ``make handoff``. Each corner's timing model
+and parasitics come from an OpenROAD session of their own with only that
+corner's libraries loaded, because a session with several corners gives a
+view the slow corner's clock-to-output delays. Table 3 lists the files.
+
+Table 3. Hand-off views.
+
+=========================  ==========================  ==========================================
+file                       made by                     checked
+=========================  ==========================  ==========================================
+rx_dfe.gds                 copy of the final GDS       equal to the signed-off file
+rx_dfe.lef                 write_abstract_lef with     203 pins, each signal pin on one edge
+                           -bloat_occupied_layers      (155 north, 18 south, 28 west), supply
+                                                       pins on TopMetal1, obstructions on
+                                                       Metal1 to TopMetal1
+rx_dfe_<corner>.lib        write_timing_model in func  every port present, clk and tck with
+                           mode, one session a corner  insertion delay, arcs on 190 of the 201
+                                                       signal ports, read back without error
+rx_dfe.v                   copy of the final netlist   equal to the signed-off file, scan
+                                                       inserted
+rx_dfe_<corner>.spef       extract_parasitics with     51,390 nets, as in the DEF, and equal to
+                           the kit's nominal RC rules  the sign-off parasitics
+rx_dfe.sdc                 write_sdc after the func    port budgets on sign-off's reference
+                           constraints, slow corner    pin, and each session's worst slack of
+                                                       every path group equal to sign-off's
+=========================  ==========================  ==========================================
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
+SRAMs have no fast view at -40 C, so the fast corner takes their
+fast_1p32V_m55C view, as sign-off does. The kit's RC rules are nominal,
+so the SPEF of the slow corner scales every capacitance by 1.12 and that
+of the fast corner by 0.88 through its capacitance unit.
+
+The timing models are written without the set_driving_cell line of the
+constraints, because the model would otherwise count that driver into
+every arc from an input. The written SDC keeps it. The models are
+computed under the constraints' on-chip variation derates (0.95 early and
+1.05 late), so the chip should not derate the block's arcs again.
+
+In func mode scan_en and test_mode are held at 0 and the scan inputs are
+false paths. Their 11 ports (scan_en, test_mode, scan_in[7:0] and
+scan_tck_in) therefore appear in the models without arcs, and scan is not
+timed at the chip through these views.
