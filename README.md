@@ -69,8 +69,10 @@ Open, each with its figure in signoff/pending or below:
 - Grid current density (signoff/pending). Each Metal1 rail is fed only
   where a TopMetal1 strap crosses it, so its segments carry too much
   current next to the via stacks. The power grid needs a change.
-- The hand-off views beyond the GDS and the final netlist (abstract LEF,
-  Liberty timing model per corner, SPEF, SDC) have no make target yet.
+- The hand-off views (`make handoff`: GDS, abstract LEF, Liberty model and
+  SPEF per corner, SDC, netlist) carry no arcs for scan_en, test_mode,
+  scan_in and scan_tck_in, because every sign-off mode holds or
+  false-paths them; a test-mode model is not made.
 - Scan chains 5 and 6 end on cube bank read registers, which take SRAM
   data, so scan_out[6:5] is unknown in functional mode after reset on the
   stitched netlist. The reset-from-X script judges the synthesized netlist,
@@ -92,8 +94,8 @@ with its checks in every mode, equivalence of the placed netlist with the
 RTL, the early sign-off and the floorplan and scan check, in about eight
 minutes. `make signoff` rebuilds the block from synthesis to GDS, runs the
 whole sign-off and then the project's own scripts (`make own-checks`,
-whose bad-input tests are `make own-checks-faults`). Other targets:
-`make bench`, `make cases`, `make synth-sizes`, `make place-picture` and
+whose bad-input tests are `make own-checks-faults`), and `make handoff`
+writes the views for chip integration. Other targets: `make bench`, `make cases`, `make synth-sizes`, `make place-picture` and
 `make route-picture`.
 
 The project needs the installed sign-off command (`signoff`), OpenROAD,
