@@ -9,9 +9,9 @@ Run route_03: whole sign-off passes
 1 Run
 =====
 
-Commit 07ceb80, whose RTL is that of 7ffc255, was built from synthesis to
-GDS with the fixes of route_02 (make gds, 1.5 minutes) and given the whole
-sign-off run with --record. Every check passed:
+The RTL of commit 7ffc255, with the flow and the fixes of route_02 as
+committed in fa50150, was built from synthesis to GDS (make gds, 1.5
+minutes after placement) and given the whole sign-off run with --record. Every check passed:
 
   SIGNOFF PASS rx_dfe: 29 passed; not applicable: frozen, rebuilt, levels,
   faults, record
