@@ -20,6 +20,7 @@ place_01   cd8d17f  detailed placement     0          0         \-         \-   
 route_01   2bf73ec  global route           0          0         +0.100     114 to 0  \-     4.847
 route_02   2bf73ec  whole sign-off         0          0         -0.004     0         2      4.847
 route_03   fa50150  whole sign-off         0          0         +0.066     0         0      4.848
+pdn_trial  c5f4900  power and ir, 4 grids  \-         \-        \-         0         \-     4.848
 =========  =======  =====================  =========  ========  =========  ========  =====  ===========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -37,6 +38,10 @@ The runs stand for these states of the project:
 - route_03: RTL of commit 7ffc255 and the flow as committed in fa50150
   (the fixes of route_02), synthesis to GDS, and the whole sign-off run
   recorded in signoff.csv.
+
+- pdn_trial: commit c5f4900 with four changes of flow/pdn.tcl, each
+  built to GDS in a scratch build and given the power and ir checks and
+  the current-density script only.
 
 routed.png is the final layout of route_03, and signoff_excerpt.txt holds
 the summary lines of its sign-off report.

@@ -66,9 +66,11 @@ sign-off scripts.
 
 Open, each with its figure in signoff/pending or below:
 
-- Grid current density (signoff/pending). Each Metal1 rail is fed only
-  where a TopMetal1 strap crosses it, so its segments carry too much
-  current next to the via stacks. The power grid needs a change.
+- Grid current density (signoff/pending). With five feed points per net,
+  the TopMetal1 straps between them are fed sideways through the macros'
+  Metal4 bars, the Metal5 straps and the Metal1 rails, which overloads the
+  rails near the feed points. Four grid changes were tried
+  (runs/pdn_trial.rst); denser Metal5 straps cleared VDD but not VSS.
 - The hand-off views (`make handoff`: GDS, abstract LEF, Liberty model and
   SPEF per corner, SDC, netlist) carry no arcs for scan_en, test_mode,
   scan_in and scan_tck_in, because every sign-off mode holds or
