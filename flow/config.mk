@@ -54,12 +54,19 @@ export MACRO_PLACE_HALO     = 0 0
 # rows and power grid
 export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL         = $(FLOW_DIR)/check_supply.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/grid_combs.tcl
 
 # TopMetal1 straps, to which macros.tcl aligns every macro's VDD strip
 export GRID_STRAP_PITCH     = 37.8
 export GRID_STRAP_OFFSET    = 13.6
 export GRID_STRAP_WIDTH     = 2.2
+
+# TopMetal1 bars in the die margins, joined to the straps, and the five
+# taps of each net on them
+export GRID_BAR_WIDTH       = 8.0
+export GRID_BAR_SPACE       = 1.9
+export GRID_TAP_WIDTH       = 10.0
+export GRID_TAP_OFFSET      = 15.0
 
 # ----------------------------------------------------------------------
 # Placement

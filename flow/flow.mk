@@ -78,7 +78,7 @@ synth-sizes:
 .PHONY: place place-check place-equiv place-picture early
 
 LAYOUT_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl make_tracks.tcl fastroute.tcl scan_swap.tcl \
-                   macros.tcl pins.tcl tapcell.tcl pdn.tcl check_supply.tcl scan_stitch.tcl placed.tcl)
+                   macros.tcl pins.tcl tapcell.tcl pdn.tcl grid_combs.tcl check_supply.tcl scan_stitch.tcl placed.tcl)
 
 # The stock flow starts from the synthesized netlist and the constraints.
 $(PLACED_DEF): $(SYNTH_DIR)/rx_dfe.v $(SDC) $(PIN_FILE) $(LAYOUT_SCRIPTS)
@@ -112,6 +112,10 @@ place-check: $(PLACED_DEF)
 	! python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(REPORT_DIR)/floorplan_bad.def --pins $(PIN_FILE) \
 	  --routing $(PROJECT_DIR)/flow/fastroute.tcl $(addprefix --lef ,$(LEFS)) > $(REPORT_DIR)/floorplan_bad.log
 	grep -F "not turned 90 degrees" $(REPORT_DIR)/floorplan_bad.log
+	python3 $(PROJECT_DIR)/flow/power_sources.py $(PLACED_DEF) --config $(PROJECT_DIR)/signoff/rx_dfe.toml
+	sed 's/"TopMetal1", 306.36,/"TopMetal1", 316.36,/' $(PROJECT_DIR)/signoff/rx_dfe.toml > $(REPORT_DIR)/sources_bad.toml
+	! python3 $(PROJECT_DIR)/flow/power_sources.py $(PLACED_DEF) --config $(REPORT_DIR)/sources_bad.toml > $(REPORT_DIR)/sources_bad.log
+	grep -F "is not the tap pin" $(REPORT_DIR)/sources_bad.log
 
 # placed netlist against the RTL
 place-equiv: $(PLACED_DEF)
@@ -205,6 +209,6 @@ signoff: $(FINAL_GDS)
 	  $(MAKE) --no-print-directory -C $(PROJECT_DIR) $(OWN_CHECKS) || status=1; \
 	  exit $$status
 
-# feed points of [power] in signoff/rx_dfe.toml, from the final DEF
+# the taps of [power] in signoff/rx_dfe.toml, from the final DEF
 power-sources: $(FINAL_DEF)
-	python3 $(PROJECT_DIR)/flow/power_sources.py $(FINAL_DEF)
+	python3 $(PROJECT_DIR)/flow/power_sources.py $(FINAL_DEF) --config $(PROJECT_DIR)/signoff/rx_dfe.toml

@@ -19,9 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------
 
-# TopMetal1 straps run north to south over the whole core and are the
-# block's supply pins, VSS first and VDD half a pitch later. Metal1 rails
-# reach them through stacked vias.
+# TopMetal1 straps run north to south over the whole core, VSS first and
+# VDD half a pitch later. Metal1 rails reach them through stacked vias.
+# grid_combs.tcl joins them to the bars and moves the pins to the taps.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(GRID_STRAP_WIDTH) \

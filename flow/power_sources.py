@@ -1,76 +1,112 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# power_sources.py: five feed points a rail on its TopMetal1 straps
+# power_sources.py: supply taps from the DEF's pins
 # ----------------------------------------------------------------------
 
-"""Prints the [power] sources of the sign-off configuration for a DEF.
+"""Prints the supply taps of a DEF, which the grid step draws as the
+VDD and VSS pins on the TopMetal1 bars.
 
-The chip feeds each rail at five taps spread evenly across the width.
-Each tap is put on the rail's TopMetal1 strap nearest to its fifth of
-the die width, at the point of the strap nearest to the die's middle
-height.
+With --config, compares them with the [power] sources of the sign-off
+configuration and fails on any difference. With --rst, writes them as a
+table for the integration notes.
 """
 
-import collections
+import argparse
 import re
 import sys
+import tomllib
+from pathlib import Path
 
 TAPS = 5
 LAYER = "TopMetal1"
+NETS = ("VDD", "VSS")
+TOLERANCE_UM = 0.005
 
 
-def read_def(path):
-    units = 1000
-    die = None
-    segments = collections.defaultdict(list)
-    net = None
-    in_special = False
-    shape = re.compile(LAYER + r" (\d+) .*?\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)")
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
-                die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
-            elif line.startswith("SPECIALNETS"):
-                in_special = True
-            elif line.startswith("END SPECIALNETS"):
-                in_special = False
-            elif in_special:
-                match = re.match(r"\s*- (\S+)", line)
-                if match:
-                    net = match.group(1)
-                found = shape.search(line)
-                if found and net:
-                    x1, y1 = int(found.group(2)), int(found.group(3))
-                    x2 = x1 if found.group(4) == "*" else int(found.group(4))
-                    y2 = y1 if found.group(5) == "*" else int(found.group(5))
-                    if x1 == x2:
-                        segments[net].append((x1, min(y1, y2), max(y1, y2)))
-    if die is None:
-        sys.exit(f"power_sources: {path} has no DIEAREA")
-    return units, die, segments
+def read_taps(path):
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not units or not pins:
+        sys.exit(f"power_sources: {path} has no units or no PINS section")
+    units = int(units.group(1))
+
+    taps = {net: [] for net in NETS}
+    for statement in pins.group(1).split(";"):
+        net = re.search(r"\+ NET (\S+)", statement)
+        if not net or net.group(1) not in NETS:
+            continue
+        for port in re.split(r"\+ PORT\b", statement):
+            shape = re.search(rf"\+ LAYER {LAYER} \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) N\b", port)
+            if not shape:
+                continue
+            if not place:
+                sys.exit(f"power_sources: a {net.group(1)} pin is not placed facing north")
+            x1, y1, x2, y2 = (int(value) for value in shape.groups())
+            x, y = int(place.group(1)), int(place.group(2))
+            taps[net.group(1)].append(((x + (x1 + x2) / 2) / units, (y + (y1 + y2) / 2) / units,
+                                       (x2 - x1) / units, (y2 - y1) / units))
+    for net in NETS:
+        if len(taps[net]) != TAPS:
+            sys.exit(f"power_sources: {net} has {len(taps[net])} {LAYER} pins, not {TAPS}")
+        taps[net].sort()
+    return taps
+
+
+def compare(taps, config):
+    sources = tomllib.loads(Path(config).read_text()).get("power", {}).get("sources", {})
+    faults = []
+    for net in NETS:
+        given = sources.get(net, [])
+        if len(given) != TAPS:
+            faults.append(f"{config} gives {len(given)} sources for {net}, not {TAPS}")
+            continue
+        for (layer, x, y), (tap_x, tap_y, _, _) in zip(sorted(given, key=lambda point: point[1]), taps[net]):
+            if layer != LAYER or abs(x - tap_x) > TOLERANCE_UM or abs(y - tap_y) > TOLERANCE_UM:
+                faults.append(f"{net} source [{layer}, {x}, {y}] is not the tap pin at ({tap_x:.2f}, {tap_y:.2f})")
+    return faults
+
+
+def table(taps):
+    rows = [("net", "tap", "x (um)", "y (um)", "pin (um)")]
+    for net in NETS:
+        for number, (x, y, width, height) in enumerate(taps[net], start=1):
+            rows.append((net, str(number), f"{x:.2f}", f"{y:.2f}", f"{width:g} x {height:g}"))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [".. Generated by flow/power_sources.py --rst from the final DEF.", "", rule]
+    lines.append("  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip())
+    lines.append(rule)
+    for row in rows[1:]:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
 
 
 def main():
-    units, die, segments = read_def(sys.argv[1])
-    left, bottom, right, top = die
-    middle = (bottom + top) / 2
-    for net in ("VDD", "VSS"):
-        straps = collections.defaultdict(list)
-        for x, low, high in segments.get(net, []):
-            straps[x].append((low, high))
-        if len(straps) < TAPS:
-            sys.exit(f"power_sources: {net} has {len(straps)} {LAYER} straps, fewer than {TAPS}")
-        points = []
-        for index in range(TAPS):
-            aim = left + (index + 0.5) * (right - left) / TAPS
-            x = min(straps, key=lambda strap: abs(strap - aim))
-            y = min((min(max(middle, low), high) for low, high in straps[x]), key=lambda value: abs(value - middle))
-            points.append(f'["{LAYER}", {x / units:.2f}, {y / units:.2f}]')
-        print(f"sources.{net} = [" + ", ".join(points) + "]")
+    parser = argparse.ArgumentParser(description="Supply taps of a DEF.")
+    parser.add_argument("def_file")
+    parser.add_argument("--config", help="sign-off configuration to compare")
+    parser.add_argument("--rst", help="table to write")
+    arguments = parser.parse_args()
+
+    taps = read_taps(arguments.def_file)
+    for net in NETS:
+        points = ", ".join(f'["{LAYER}", {x:.2f}, {y:.2f}]' for x, y, _, _ in taps[net])
+        print(f"sources.{net} = [{points}]")
+    if arguments.rst:
+        Path(arguments.rst).write_text(table(taps))
+    if arguments.config:
+        faults = compare(taps, arguments.config)
+        for fault in faults:
+            print(f"FAULT: {fault}")
+        if faults:
+            print("power_sources: FAIL, the sign-off sources are not the tap pins")
+            return 1
+        print("power_sources: PASS, the sign-off sources are the tap pins")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -36,15 +36,16 @@ sdc  = ["flow/constraints/rx_dfe.sdc"]
 # ----------------------------------------------------------------------
 
 # The chip feeds each rail at five taps spread evenly across the width,
-# on the rail's TopMetal1 straps (flow/power_sources.py prints them from
-# the final DEF). Activity comes from the workload run in func.
+# on the rail's TopMetal1 bar. The taps are the nets' pins in the final
+# DEF, and make place-check compares them with these sources
+# (flow/power_sources.py). Activity comes from the workload run in func.
 [power]
 mode        = "func"
 workload    = "test=workload"
-sources.VDD = [["TopMetal1", 307.18, 790.02], ["TopMetal1", 949.78, 790.02], ["TopMetal1", 1554.58, 790.02],
-               ["TopMetal1", 2197.18, 790.02], ["TopMetal1", 2801.98, 790.02]]
-sources.VSS = [["TopMetal1", 326.08, 790.02], ["TopMetal1", 930.88, 790.02], ["TopMetal1", 1573.48, 790.02],
-               ["TopMetal1", 2178.28, 790.02], ["TopMetal1", 2820.88, 790.02]]
+sources.VDD = [["TopMetal1", 306.36, 4.81], ["TopMetal1", 928.92, 4.81], ["TopMetal1", 1551.48, 4.81],
+               ["TopMetal1", 2174.04, 4.81], ["TopMetal1", 2796.60, 4.81]]
+sources.VSS = [["TopMetal1", 336.36, 1574.82], ["TopMetal1", 958.92, 1574.82], ["TopMetal1", 1581.48, 1574.82],
+               ["TopMetal1", 2204.04, 1574.82], ["TopMetal1", 2826.60, 1574.82]]
 
 # ----------------------------------------------------------------------
 # Macros
