@@ -151,7 +151,7 @@ unsigned 16-bit value that stands for w[n] / 65536:
 
   u[n] = round_16(f[j0 + n] * w[n])
 
-|u| never exceeds |f|, so u needs no saturation. A flush frame has
+The magnitude of u never exceeds that of f, so u needs no saturation. A flush frame has
 u[n] = 0 for every n.
 
 3.5 FFT
@@ -319,24 +319,24 @@ is high.
 
 Table 5. Internal streams.
 
-=====================  ============================  =====================================
-from, to               signals                       timing
-=====================  ============================  =====================================
-sample_front_end,      slot_valid, slot_channel,     channel c of slot j is taken by the
-chirp_gate             slot_sample[15:0]             gate at edge 8j + 63 + 2c
-chirp_gate,            gate_valid, gate_channel,     one sample per 2 cycles at most;
-window_multiplier      gate_sample, gate_index[7:0], frames are whole, indices 0 .. 255
-                       gate_frame_valid,             in order, channels interleaved
+=====================  ==============================  =====================================
+from, to               signals                         timing
+=====================  ==============================  =====================================
+sample_front_end,      slot_valid, slot_channel,       channel c of slot j is taken by the
+chirp_gate             slot_sample[15:0]               gate at edge 8j + 63 + 2c
+chirp_gate,            gate_valid, gate_channel,       one sample per 2 cycles at most;
+window_multiplier      gate_sample, gate_index[7:0],   frames are whole, indices 0 .. 255
+                       gate_frame_valid,               in order, channels interleaved
                        gate_frame_chirp[4:0]
-window_multiplier,     win_valid, win_channel,       as above, windowed
+window_multiplier,     win_valid, win_channel,         as above, windowed
 fft                    win_sample, win_index,
                        win_frame_valid,
                        win_frame_chirp
-fft, bin_selector      fft_valid, fft_channel,       index order, channels interleaved,
-                       fft_index[7:0], fft_real,     with the frame's tags
+fft, bin_selector      fft_valid, fft_channel,         index order, channels interleaved,
+                       fft_index[7:0], fft_real,       with the frame's tags
                        fft_imag, fft_frame_valid,
                        fft_frame_chirp
-=====================  ============================  =====================================
+=====================  ==============================  =====================================
 
 Every SRAM, clock gate, reset synchronizer and two-flop synchronizer is
 used through a wrapper: sram_single_port, sram_two_port (each with its
@@ -408,6 +408,9 @@ read data is registered within about 50 um of its pins.
 9 Clock and power
 =================
 
+9.1 Clock
+---------
+
 clk enters at the south edge beside the modulator pins. A spine runs east
 to west along the top of the south band, and a rib rises in each channel,
 to the north strip and to the west end of the south band. The spine and
@@ -420,6 +423,9 @@ registers at the north and south edges stay within sign-off's port skew of
 path (Section 10). tck has its own small tree at the west end of the south
 band.
 
+9.2 Power grid
+--------------
+
 The block grid has Metal1 rails, Metal5 straps running east to west over
 the cell areas and TopMetal1 straps running north to south over the whole
 core. The turned SRAMs' Metal4 supply bars run east to west, so the
@@ -427,9 +433,58 @@ TopMetal1 straps cross them and connect through stacked vias. A macro's
 VDD bars are full length only in a strip 38.8 um (one port) or 47 um (two
 ports) wide along its pin edge, so a TopMetal1 VDD strap lies over that
 strip of every macro. No Metal5 strap lies over a macro. TopMetal2 belongs
-to the chip and is not drawn. The chip feeds each rail at five taps spread
-evenly across the width, and the sign-off run uses these taps as its
-sources.
+to the chip and is not drawn.
+
+The chip feeds each net at five taps, one in each fifth of the block's
+width. Because TopMetal1 runs north to south only, the straps between the
+taps would otherwise be fed sideways through the rails and the macros'
+bars. TopMetal1 is therefore drawn as two interdigitated combs. A VDD bar
+runs along the south edge and a VSS bar along the north edge, both in the
+die margin outside the core. Every strap runs the whole core height and is
+joined on TopMetal1 to its own net's bar. The five taps of each net are
+the net's pins on its bar, and the sign-off run uses them as its sources.
+Table 8 gives the sizes.
+
+Table 8. Grid sizes.
+
+==========================  ===========================================
+item                        size
+==========================  ===========================================
+Metal1 rails                0.44 um, every row
+Metal5 straps               1.6 um at a pitch of 75.6 um, mid-row
+TopMetal1 straps            2.2 um at a pitch of 37.8 um, VDD 18.9 um
+                            after VSS; 82 VSS and 83 VDD straps
+TopMetal1 bars              8 um, the core's width, 1.9 um beyond the
+                            other net's strap ends (TM1.b is 1.64 um)
+taps                        10 x 8 um on the bar, VDD 15 um west and VSS
+                            15 um east of each fifth's middle
+Metal1 to TopMetal1 stacks  5 cuts a level under a 2.2 um strap
+Metal5 to TopMetal1         2 TopVia1 cuts at each crossing
+==========================  ===========================================
+
+The sizes follow from the workload's power, 88.4 mW at the typical
+corner, which is 73.7 mA on each net, or 92.1 mA at 1.25 times. The
+TopMetal1 DC limit is 15 mA/um, so the derated limit is 7.5 mA/um, and
+TopMetal1 has 0.021 ohm a square.
+
+- A strap carries its column's load, 0.90 mA on average (1.12 mA at 1.25
+  times), against 16.5 mA for a 2.2 um strap. Fed from one end with an
+  even load along its 1,557 um, a strap of 14.9 ohm drops I R / 2 =
+  6.7 mV, 0.56% of the supply. The banks and FFT delay lines stand 661
+  to 1,449 um north of the core's south edge, so the VDD straps over them
+  carry their load furthest, and the VSS straps over them least.
+- A tap carries a fifth of the net, 14.7 mA, half to each side along the
+  bar. Over the 311 um to the midpoint between taps the 8 um bar
+  (2.6 mohm/um) drops 3.0 mV, 0.25%, and it carries 1.15 mA/um at 1.25
+  times, 15% of the derated limit.
+- With about 0.2% across the Metal5 straps and rails, the drop is about
+  1.0%, under the 1.6% limit at the workload. Wider straps would cost
+  Metal2 to Metal4 tracks under their via stacks for little drop.
+
+The grid's first run (rx_dfe Runs, grid_01) measured 0.959% (VDD) and
+0.664% (VSS), and a worst current of 0.24 of the derated limit on the
+TopMetal1 bars. The figures at each tap are given in the rx_dfe
+Integration Notes.
 
 10 Budgets
 ==========
@@ -462,7 +517,7 @@ average current.
 11 Size
 =======
 
-Table 8 gives the synthesized cell count by unit at both channel counts,
+Table 9 gives the synthesized cell count by unit at both channel counts,
 from ``make synth-sizes`` at commit 34a5e39 (slow corner, registers kept
 by name, before scan; the total includes the 13 macros). The plan's rule
 sets CHANNELS to the count nearest 32,000 cells, which is 2 by these
@@ -472,7 +527,7 @@ sign-off goal bench_chirp_bins is at least 512; at two channels a chirp has
 only 256 bins. CHANNELS = 2 stays supported and synthesizes, but it cannot
 meet that throughput figure.
 
-Table 8. Synthesized cells by unit.
+Table 9. Synthesized cells by unit.
 
 =================  ============  ============  ==============
 unit               CHANNELS = 4  CHANNELS = 2  planned

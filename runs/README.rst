@@ -21,6 +21,7 @@ route_01   2bf73ec  global route           0          0         +0.100     114 t
 route_02   2bf73ec  whole sign-off         0          0         -0.004     0         2      4.847
 route_03   fa50150  whole sign-off         0          0         +0.066     0         0      4.848
 pdn_trial  c5f4900  power and ir, 4 grids  \-         \-        \-         0         \-     4.848
+grid_01    8afa385  power and ir           0          0         +0.093     0         \-     4.848
 =========  =======  =====================  =========  ========  =========  ========  =====  ===========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -42,6 +43,10 @@ The runs stand for these states of the project:
 - pdn_trial: commit c5f4900 with four changes of flow/pdn.tcl, each
   built to GDS in a scratch build and given the power and ir checks and
   the current-density script only.
+
+- grid_01: commit 8afa385, the TopMetal1 combs, built to GDS in a
+  scratch build and given the power and ir checks and the
+  current-density script. Its hold figure is the global route's.
 
 routed.png is the final layout of route_03, and signoff_excerpt.txt holds
 the summary lines of its sign-off report.
