@@ -33,6 +33,7 @@ bench:
 
 include flow/flow.mk
 include scripts/own_checks.mk
+include flow/clock_structure.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------

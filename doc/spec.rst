@@ -411,17 +411,82 @@ read data is registered within about 50 um of its pins.
 9.1 Clock
 ---------
 
-clk enters at the south edge beside the modulator pins. A spine runs east
-to west along the top of the south band, and a rib rises in each channel,
-to the north strip and to the west end of the south band. The spine and
-ribs are placed buffers on a non-default rule of double width and
-spacing. The tree builder builds the leaf trees under each rib to one
-insertion-delay target. Leaves that hang from the spine near the root, the
-modulator registers first, are padded to that target, so that the port
-registers at the north and south edges stay within sign-off's port skew of
-500 ps. SRAM clock pins may be tapped early from their rib for the read
-path (Section 10). tck has its own small tree at the west end of the south
-band.
+clk enters at the south edge beside the modulator pins. A root buffer at
+the pin drives the trunk up to the top of the south band, where the spine
+runs east and west along the band's top rows. The spine ends in a column
+buffer below each channel and one east of the macro row. Each tap is fed
+by a single wire from its column, on a non-default rule of double width
+and spacing, with no buffer along it. From a channel's column these wires
+rise in the channel to a tap low in the channel, to an SRAM tap beside
+the banks' pins and to a tap in the north strip, and the east column's
+wires rise in the same way east of the macro row. Further wires drop from
+each column to the south-band taps nearest to it. Together the wires of a
+column are its rib. Each tap drives a leaf tree that the tree builder
+grows under it.
+
+Every tap is padded to one insertion-delay target, which is the mean
+arrival under the latest tap at the slow corner, as estimated when the
+tree is built. The pads are buffers beside the column in the top rows of
+the south band, and the last of them, as strong as the tap, drives the
+tap's wire. An SRAM tap is padded to the target less 0.4 ns, which lets
+the SRAM clock pins arrive early for the read path (Section 10). A tap or
+column that reaches no register is removed.
+
+The RTL has one clock gate per function. The flow places a copy of a gate,
+on the same enables, in every region that holds at least eight of its
+registers, and each copy's tree stays within its region. The registers of
+a smaller group stay on the gate of the largest region, and a few gated
+branches therefore still cross regions. tck has its own small tree at the
+west end of the south band.
+
+The plan placed buffers along the ribs as well as the spine and padded
+only the leaves near the root. In the layout each rib is a set of single
+wires, the padding stands at the columns, and the target follows the
+latest tap instead of a set value. The longest rib wire, 865 um to a north
+tap, needs no buffer on the double rule. At the slow corner a rib wire
+adds at most 52 ps, its far end sees a slew of at most 152 ps, and no
+register clock pin sees more than 83 ps. The constraints set no clock-path
+slew limit, and the limit at a tap input is the buffer's Liberty limit of
+2.507 ns. The average current of a rib wire is at most 11% of the limit in
+Section 10. Padding at the columns keeps every port register at the north
+and south edges within 0.075 ns of the mean arrival of all registers,
+against sign-off's port skew of 500 ps.
+
+Table 8 gives the insertion delay of route_03, measured by
+``make clock-report`` on the final layout with extracted parasitics in the
+func mode. The registers of a rib are those under all taps of its column.
+Times are rising-edge arrivals at the clock pins in ns, midway between
+early and late. The end slew is the worst slew at the input of a tap of
+the rib, in ps.
+
+Table 8. Clock insertion delay and rib end slew, route_03.
+
+====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
+rib or group          registers  slow   slow   slow   fast   fast   fast   end    end
+                                 mean   min    max    mean   min    max    slew   slew
+                                                                           slow   fast
+====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
+channel 0             314        1.870  1.852  1.902  0.812  0.799  0.826  69     31
+channel 1             2,690      1.832  1.717  1.881  0.804  0.752  0.838  145    78
+channel 2             1,534      1.840  1.782  1.909  0.818  0.786  0.852  152    85
+channel 3             1,466      1.847  1.799  1.954  0.825  0.799  0.870  73     34
+channel 4             1,266      1.860  1.795  1.894  0.825  0.794  0.849  135    64
+channel 5             1,376      1.806  1.761  1.886  0.808  0.771  0.844  136    65
+east                  812        1.856  1.750  1.898  0.838  0.780  0.859  96     45
+all registers of clk  9,458      1.839  1.717  1.954  0.816  0.752  0.870  \-     \-
+north port registers  244        1.842  1.764  1.889  0.815  0.768  0.851  \-     \-
+south port registers  16         1.796  1.782  1.837  0.781  0.775  0.795  \-     \-
+tck                   53         0.823  0.806  0.829  0.341  0.334  0.347  \-     \-
+====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
+
+The skew over all registers of clk is 0.237 ns at the slow corner and
+0.118 ns at the fast corner. The channel wires are 252 to 264 um long, the
+SRAM wires 406 to 458 um, the south-band wires 329 to 513 um and the north
+wires 852 to 865 um. In route_03 no register of clk lies at the west end
+of the south band. That column and the north taps of channels 0 and 3 were
+removed, and the SRAM tap is the far end of those two ribs. The SRAM clock
+pins arrive 0.33 to 0.44 ns ahead of the registers' mean at the slow
+corner and 0.14 to 0.20 ns ahead at the fast corner.
 
 9.2 Power grid
 --------------
@@ -443,9 +508,9 @@ runs along the south edge and a VSS bar along the north edge, both in the
 die margin outside the core. Every strap runs the whole core height and is
 joined on TopMetal1 to its own net's bar. The five taps of each net are
 the net's pins on its bar, and the sign-off run uses them as its sources.
-Table 8 gives the sizes.
+Table 9 gives the sizes.
 
-Table 8. Grid sizes.
+Table 9. Grid sizes.
 
 ==========================  ===========================================
 item                        size
@@ -493,7 +558,7 @@ The worst path is an SRAM read. At the slow corner the 512-word macros give
 data 6.4 to 6.6 ns after the clock. With 0.25 ns of uncertainty and a 5%
 late derate (0.33 ns on 6.6 ns), 8.333 - 0.25 - 6.93 = 1.15 ns remains for
 the wire to the capture register and its setup. Read data is therefore
-registered beside the pins, and the SRAM clock may be advanced by up to
+registered beside the pins, and the SRAM clock is advanced by about
 0.4 ns. Address and data inputs have negative setup at the macro, so they
 tolerate the early clock.
 
@@ -517,7 +582,7 @@ average current.
 11 Size
 =======
 
-Table 9 gives the synthesized cell count by unit at both channel counts,
+Table 10 gives the synthesized cell count by unit at both channel counts,
 from ``make synth-sizes`` at commit 34a5e39 (slow corner, registers kept
 by name, before scan; the total includes the 13 macros). The plan's rule
 sets CHANNELS to the count nearest 32,000 cells, which is 2 by these
@@ -527,7 +592,7 @@ sign-off goal bench_chirp_bins is at least 512; at two channels a chirp has
 only 256 bins. CHANNELS = 2 stays supported and synthesizes, but it cannot
 meet that throughput figure.
 
-Table 9. Synthesized cells by unit.
+Table 10. Synthesized cells by unit.
 
 =================  ============  ============  ==============
 unit               CHANNELS = 4  CHANNELS = 2  planned
