@@ -14,7 +14,7 @@ SIGNOFF_OUT    ?= $(PROJECT_DIR)/build/signoff/rx_dfe
 SCAN_NETLIST   ?= $(FINAL_NETLIST)
 SIGNOFF_CONFIG ?= $(PROJECT_DIR)/signoff/rx_dfe.toml
 TOP_CELL       ?= rx_dfe
-RESET_NETLIST  ?= $(SYNTH_DIR)/rx_dfe.v
+RESET_NETLIST  ?= $(FINAL_NETLIST)
 
 SCRIPTS_DIR    = $(PROJECT_DIR)/scripts
 CASES_DIR      = $(PROJECT_DIR)/tests/cases
@@ -190,9 +190,14 @@ own-checks-faults:
 	  $(addprefix --lef ,$(SRAM_LEFS)) --simulator "$(SIM_RUN)" --work $(FAULTS_DIR)/scan_shift > $(FAULTS_DIR)/scan_shift.log
 	grep -F "bits differ" $(FAULTS_DIR)/scan_shift.log
 
-# cfg_ready held by a register without reset
+# cfg_ready held by a register without reset, and scan_out[0] fed from
+# an SRAM read register
 	python3 $(CASES_DIR)/reset_bad/make_bad_netlist.py $(RESET_NETLIST) $(FAULTS_DIR)/reset.v
 	! python3 $(SCRIPTS_DIR)/signoff_reset_x.py --netlist $(FAULTS_DIR)/reset.v $(addprefix --model ,$(CELL_MODELS)) \
 	  --simulator "$(SIM_RUN)" --work $(FAULTS_DIR)/reset_x > $(FAULTS_DIR)/reset_x.log
 	grep -F "FAULT: cfg_ready is x" $(FAULTS_DIR)/reset_x.log
+	python3 $(CASES_DIR)/reset_bad/make_read_end_netlist.py $(RESET_NETLIST) $(FAULTS_DIR)/read_end.v
+	! python3 $(SCRIPTS_DIR)/signoff_reset_x.py --netlist $(FAULTS_DIR)/read_end.v $(addprefix --model ,$(CELL_MODELS)) \
+	  --simulator "$(SIM_RUN)" --work $(FAULTS_DIR)/read_end_x > $(FAULTS_DIR)/read_end_x.log
+	grep -F "FAULT: scan_out[0] is x" $(FAULTS_DIR)/read_end_x.log
 	@echo "own-checks-faults: every check failed on its bad input"

@@ -15,7 +15,8 @@ CLK_PERIOD_NS = 8.333
 TCK_PERIOD_NS = 50.0
 TIMEOUT_S = 1800
 
-# the interface's data buses, which may stay unknown
+# data buses of the rx_dfe Interface Specification, Section 1, the only
+# outputs that may stay unknown
 DATA_PORTS = {"cube_rd_data", "cube_wr_chirp", "rsp_data"}
 
 # minimum reset lengths of the interface specification, in cycles of
@@ -24,7 +25,7 @@ RESET_CYCLES = {"rst_n": ("clk", 4), "trst_n": ("tck", 2)}
 CYCLES_AFTER = 64
 
 
-def read_ports(path, top):
+def read_netlist(path, top):
     text = Path(path).read_text()
     module = re.search(rf"^module\s+{re.escape(top)}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
     if not module:
@@ -35,7 +36,25 @@ def read_ports(path, top):
             ports[name] = (direction, width or "")
     if not ports:
         raise ValueError(f"the module {top} declares no port")
-    return ports
+    cells = set(re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", module.group(2), re.M)) - {"input", "output", "inout", "wire", "assign"}
+    return ports, cells
+
+
+# modules and primitives that the models define
+def read_models(paths):
+    defined = set()
+    for path in paths:
+        defined |= set(re.findall(r"^\s*(?:module|primitive)\s+(\w+)", Path(path).read_text(), re.M))
+    return defined
+
+
+# bit names of a value printed with %b, most significant first
+def bit_names(name, width):
+    if not width:
+        return [name]
+    high, low = map(int, re.findall(r"\d+", width))
+    step = -1 if high >= low else 1
+    return [f"{name}[{index}]" for index in range(high, low + step, step)]
 
 
 def testbench(top, ports, controls):
@@ -81,13 +100,19 @@ def main():
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     try:
-        ports = read_ports(arguments.netlist, arguments.top)
+        ports, cells = read_netlist(arguments.netlist, arguments.top)
         for needed in ("clk", "tck", *RESET_CYCLES):
             if needed not in ports:
                 raise ValueError(f"the netlist has no port {needed}")
+        for name in sorted(DATA_PORTS):
+            if ports.get(name, ("",))[0] != "output":
+                raise ValueError(f"the data bus {name} is not an output of the netlist")
         for model in arguments.model:
             if not Path(model).is_file():
                 raise ValueError(f"the model {model} does not exist")
+        missing = sorted(cells - read_models(arguments.model))
+        if missing:
+            raise ValueError(f"no model defines {', '.join(missing[:8])}, used in the netlist")
     except (OSError, ValueError) as error:
         print(f"signoff_reset_x: FAIL, {error}")
         return 1
@@ -128,8 +153,13 @@ def main():
                 return 1
             samples += 1
             for name, value in values.items():
-                if re.search(r"[xz]", value, re.I):
-                    unknown.setdefault(name, (words[2], value))
+                bits = bit_names(name, ports[name][1])
+                if len(value) != len(bits):
+                    print(f"signoff_reset_x: FAIL, {name} has {len(value)} bits in the sample '{line[:80]}'")
+                    return 1
+                for bit, state in zip(bits, value):
+                    if state in "xXzZ":
+                        unknown.setdefault(bit, (words[2], state.lower()))
 
     faults = []
     if set(releases) != set(RESET_CYCLES):
@@ -139,7 +169,8 @@ def main():
     for name, (time, value) in unknown.items():
         faults.append(f"{name} is {value} at {time} ns")
 
-    print(f"netlist {arguments.netlist}, {len(controls)} control outputs: {', '.join(controls)}")
+    print(f"netlist {arguments.netlist}, {len(cells)} cell types, {len(controls)} control outputs: "
+          + ", ".join(name + ports[name][1] for name in controls))
     print("released " + ", ".join(f"{reset} at {time:g} ns" for reset, time in releases.items()) + f", {samples} samples")
     for fault in faults:
         print(f"FAULT: {fault}")

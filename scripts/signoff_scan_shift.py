@@ -305,11 +305,16 @@ def main():
         generator = random.Random(1)
         chains, lengths = {}, {}
         sinks, by_name = index_netlist(instances, assigns)
+        on_chains = set()
         for index in range(width):
             flops, parity = trace_chain(f"scan_in[{index}]", f"scan_out[{index}]", sinks, by_name, through)
             lengths[f"clk{index}"] = (len(flops), parity)
+            on_chains.update(flops)
         flops, parity = trace_chain("scan_tck_in", "scan_tck_out", sinks, by_name, through)
         lengths["tck"] = (len(flops), parity)
+        on_chains.update(flops)
+        scan_flops = {name for _, name, pins in instances if "SCD" in pins}
+        off_chains = sorted(scan_flops - on_chains)
         longest = max(length for length, _ in lengths.values())
         for index in range(width):
             bits = [str(generator.randint(0, 1)) for _ in range(longest + EXTRA_CYCLES)]
@@ -360,6 +365,8 @@ def main():
         if match and match.group(1) in seen:
             seen[match.group(1)][int(match.group(2))] = match.group(3).lower()
     faults = []
+    if off_chains:
+        faults.append(f"{len(off_chains)} scan flops lie on no chain, such as {off_chains[0]}")
     print(f"{'chain':<6} {'flops':>6} {'first known':>12} {'shifted':>8}  verdict")
     for name, (_, _, _, bits) in chains.items():
         length, parity = lengths[name]
@@ -381,7 +388,7 @@ def main():
     if faults:
         print(f"signoff_scan_shift: FAIL, {len(faults)} faults")
         return 1
-    print(f"signoff_scan_shift: PASS, {len(chains)} chains")
+    print(f"signoff_scan_shift: PASS, {len(chains)} chains of {len(scan_flops)} scan flops")
     return 0
 
 
