@@ -574,10 +574,10 @@ room for the scan mux, clock gating and derates.
 
 The IR limit is 2% of the supply at 1.25 times the sustained load. Drop
 scales with current, so the limit is 2% / 1.25 = 1.6% at the workload's
-own power, which the sign-off run measures. Current density in every grid
-segment and via at 1.25 times the workload current stays under half of
-the technology LEF's DC limit, and so does the clock spine's and ribs'
-average current.
+own power, which the sign-off run measures. Current density in every
+segment and via of the grid, the cells' and macros' supply pins included,
+at 1.25 times the workload current stays under half of the technology
+LEF's DC limit, and so does the clock spine's and ribs' average current.
 
 11 Size
 =======

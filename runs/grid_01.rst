@@ -78,8 +78,9 @@ core (design review, G3).
 3 Left unchecked
 ================
 
-The script's rows for the cells' own Metal1 pins were shown, not judged,
-in this run: the worst, 1.09 of the limit on VSS, is a 0.26 um join from
-a rail to a cell's pin shape at (2760.26, 1561.14) um, in the top row.
-Sign-off's other checks, the project's other scripts and the fill were
+The script then showed the cells' own Metal1 pins without judging them,
+the worst at 1.09 of the limit on VSS, a 0.26 um join from a rail to a
+cell's pin at (2760.26, 1561.14) um in the top row. It now judges a
+segment through a pin against the rail and pin bars together, and that
+segment is 0.65 of the limit. Sign-off's other checks, the project's other scripts and the fill were
 not run on this build; route_04 takes the grid through the whole sign-off.

@@ -73,11 +73,13 @@ own-checks:
 
 own-ir-taps:
 	python3 $(SCRIPTS_DIR)/signoff_ir_taps.py --ir $(SIGNOFF_OUT)/ir --power $(SIGNOFF_OUT)/power/instances.tsv \
-	  --config $(SIGNOFF_CONFIG) --liberty $(firstword $(POWER_LIBS)) --out $(OWN_CHECKS_DIR)
+	  --config $(SIGNOFF_CONFIG) --liberty $(firstword $(POWER_LIBS)) --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	  --out $(OWN_CHECKS_DIR)
 
 own-current-density:
 	python3 $(SCRIPTS_DIR)/signoff_current_density.py --ir $(SIGNOFF_OUT)/ir --def $(FINAL_DEF) \
 	  --tech-lef $(TECH_LEF) --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
+	  --power $(SIGNOFF_OUT)/power/instances.tsv --liberty $(firstword $(POWER_LIBS)) \
 	  --net VDD --net VSS --out $(OWN_CHECKS_DIR)
 
 own-clock-trunk:
@@ -139,23 +141,36 @@ own-checks-faults:
 	rm -rf $(FAULTS_DIR)
 	mkdir -p $(FAULTS_DIR)
 
-# IR drop over the limit, and a row that cannot be read
-	bash $(CASES_DIR)/ir_bad/make_bad_ir.sh $(SIGNOFF_OUT)/ir $(FAULTS_DIR)/ir_drop $(FAULTS_DIR)/ir_torn
+# IR drop over the limit, a row that cannot be read, and a tap landing
+# over its current limit
+	bash $(CASES_DIR)/ir_bad/make_bad_ir.sh $(SIGNOFF_OUT)/ir $(FAULTS_DIR)/ir_drop $(FAULTS_DIR)/ir_torn \
+	  $(FAULTS_DIR)/ir_landing
 	! python3 $(SCRIPTS_DIR)/signoff_ir_taps.py --ir $(FAULTS_DIR)/ir_drop --power $(SIGNOFF_OUT)/power/instances.tsv \
-	  --config $(SIGNOFF_CONFIG) --liberty $(firstword $(POWER_LIBS)) --out $(FAULTS_DIR)/ir_drop \
-	  > $(FAULTS_DIR)/ir_drop.log
+	  --config $(SIGNOFF_CONFIG) --liberty $(firstword $(POWER_LIBS)) --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	  --out $(FAULTS_DIR)/ir_drop > $(FAULTS_DIR)/ir_drop.log
 	grep -F "FAULT: VDD drops" $(FAULTS_DIR)/ir_drop.log
 	! python3 $(SCRIPTS_DIR)/signoff_ir_taps.py --ir $(FAULTS_DIR)/ir_torn --power $(SIGNOFF_OUT)/power/instances.tsv \
-	  --config $(SIGNOFF_CONFIG) --liberty $(firstword $(POWER_LIBS)) --out $(FAULTS_DIR)/ir_torn \
-	  > $(FAULTS_DIR)/ir_torn.log
+	  --config $(SIGNOFF_CONFIG) --liberty $(firstword $(POWER_LIBS)) --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	  --out $(FAULTS_DIR)/ir_torn > $(FAULTS_DIR)/ir_torn.log
 	grep -F "cannot be read" $(FAULTS_DIR)/ir_torn.log
+	! python3 $(SCRIPTS_DIR)/signoff_ir_taps.py --ir $(FAULTS_DIR)/ir_landing --power $(SIGNOFF_OUT)/power/instances.tsv \
+	  --config $(SIGNOFF_CONFIG) --liberty $(firstword $(POWER_LIBS)) --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	  --out $(FAULTS_DIR)/ir_landing > $(FAULTS_DIR)/ir_landing.log
+	grep -F "VDD tap 1: the landing to the" $(FAULTS_DIR)/ir_landing.log
 
-# one strap segment over its current limit
-	bash $(CASES_DIR)/current_density_bad/make_bad_currents.sh $(SIGNOFF_OUT)/ir $(FAULTS_DIR)/currents
-	! python3 $(SCRIPTS_DIR)/signoff_current_density.py --ir $(FAULTS_DIR)/currents --def $(FINAL_DEF) \
-	  --tech-lef $(TECH_LEF) --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
-	  --net VDD --net VSS --out $(FAULTS_DIR)/currents > $(FAULTS_DIR)/current_density.log
-	grep -F "FAULT: VDD TopMetal1 grid" $(FAULTS_DIR)/current_density.log
+# one strap segment over its current limit, one rail segment through a
+# cell pin over it, and a macro passing current through bars not judged
+	bash $(CASES_DIR)/current_density_bad/make_bad_currents.sh $(SIGNOFF_OUT)/ir $(FAULTS_DIR)/currents \
+	  $(FAULTS_DIR)/currents_pin $(FAULTS_DIR)/currents_macro
+	for bad in currents currents_pin currents_macro; do \
+	  ! python3 $(SCRIPTS_DIR)/signoff_current_density.py --ir $(FAULTS_DIR)/$$bad --def $(FINAL_DEF) \
+	    --tech-lef $(TECH_LEF) --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
+	    --power $(SIGNOFF_OUT)/power/instances.tsv --liberty $(firstword $(POWER_LIBS)) \
+	    --net VDD --net VSS --out $(FAULTS_DIR)/$$bad > $(FAULTS_DIR)/$$bad.log || exit 1; \
+	done
+	grep -F "FAULT: VDD TopMetal1 grid" $(FAULTS_DIR)/currents.log
+	grep -F "FAULT: VDD Metal1 rail+pin" $(FAULTS_DIR)/currents_pin.log
+	grep -F "bars that no segment covers" $(FAULTS_DIR)/currents_macro.log
 
 # clock trunk against DC limits a thousand times lower
 	bash $(CASES_DIR)/clock_trunk_bad/make_bad_lef.sh $(TECH_LEF) $(FAULTS_DIR)/low_limits.lef

@@ -15,6 +15,7 @@ LOAD_SCALE = 1.25
 DERATING = 0.5
 BIN_UM = 20.0
 TOLERANCE_UM = 0.01
+BALANCE = 0.02
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
@@ -80,8 +81,9 @@ def read_macro_pins(paths):
         text = read_text(path)
         for name, body in re.findall(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1(?=\s)", text, re.M | re.S):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
-            if not size:
-                raise InputError(f"{path}: macro {name} has no SIZE")
+            kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+            if not size or not kind:
+                raise InputError(f"{path}: macro {name} lacks its SIZE or CLASS")
             shapes = []
             for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1(?=\s)", body, re.M | re.S):
                 if not re.search(r"\bUSE\s+(POWER|GROUND)\b", pin_body):
@@ -93,7 +95,8 @@ def read_macro_pins(paths):
                         layer = words[1]
                     elif words and words[0] == "RECT" and layer:
                         shapes.append((pin, layer, tuple(float(value) for value in words[1:5])))
-            macros[name] = {"size": (float(size.group(1)), float(size.group(2))), "shapes": shapes}
+            macros[name] = {"size": (float(size.group(1)), float(size.group(2))), "shapes": shapes,
+                            "block": kind.group(1) == "BLOCK"}
     return macros
 
 
@@ -113,6 +116,36 @@ def orient(box, size, orientation):
     }[orientation]
     (a, b), (c, d) = (turn(*corner) for corner in corners)
     return (min(a, c), min(b, d), max(a, c), max(b, d))
+
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+def read_supply(liberty):
+    match = re.search(r"\bnom_voltage\s*:\s*\"?([\d.]+)", read_text(liberty))
+    if not match:
+        raise InputError(f"{liberty} states no nom_voltage")
+    return float(match.group(1))
+
+
+def read_power(path):
+    watts = {}
+    try:
+        with open(path, newline="") as stream:
+            rows = csv.DictReader(stream, delimiter="\t")
+            if not rows.fieldnames or not {"instance", "total_w"} <= set(rows.fieldnames):
+                raise InputError(f"{path} lacks the instance and total_w columns")
+            for number, row in enumerate(rows, start=2):
+                try:
+                    watts[row["instance"].replace("\\", "")] = float(row["total_w"])
+                except (TypeError, ValueError):
+                    raise InputError(f"{path} line {number} cannot be read")
+    except OSError as error:
+        raise InputError(f"cannot read the instance power: {error}")
+    if sum(value for value in watts.values() if value > 0) <= 0:
+        raise InputError(f"{path} gives no power")
+    return watts
 
 
 # ----------------------------------------------------------------------
@@ -210,6 +243,7 @@ def read_special_wires(section, units, nets):
 
 
 def read_supply_pins(section, units, nets, wires):
+    pins = []
     turn = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
             "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
     for statement in re.split(r";\s*\n", section):
@@ -231,6 +265,8 @@ def read_supply_pins(section, units, nets, wires):
                 xs = [(corner[0] + origin[0]) / units for corner in corners]
                 ys = [(corner[1] + origin[1]) / units for corner in corners]
                 wires[net.group(1)].append((layer, (min(xs), min(ys), max(xs), max(ys)), "grid"))
+                pins.append((net.group(1), layer, (min(xs), min(ys), max(xs), max(ys))))
+    return pins
 
 
 def read_macro_instances(section, units, macros):
@@ -292,29 +328,85 @@ def read_segments(path):
     return segments
 
 
-def wire_width(index, layer, first, second):
-    horizontal = abs(first[1] - second[1]) <= abs(first[0] - second[0])
-    best = None
-    for box, kind in index.at(layer, ((first[0] + second[0]) / 2, (first[1] + second[1]) / 2)):
-        if inside(first, box) and inside(second, box):
-            along = box[2] - box[0] if horizontal else box[3] - box[1]
-            across = box[3] - box[1] if horizontal else box[2] - box[0]
-            if best is None or along > best[0]:
-                best = (along, across, kind)
-    if best:
-        return best[1], best[2]
+def spans(box, horizontal):
+    if horizontal:
+        return (box[0], box[2]), (box[1], box[3])
+    return (box[1], box[3]), (box[0], box[2])
 
-    # The solver joins a rail to the cells' own pin shapes along it, and
-    # rail current runs through such joins, so a join that touches the grid
-    # takes the grid wire's width. A join between two pin shapes takes
-    # the narrower.
+
+def cross_section(shapes, box, first, second, horizontal):
+    # width across the wire and the shapes running along it
+    low, high = sorted((first[0], second[0]) if horizontal else (first[1], second[1]))
+    pieces = []
+    for other, item in shapes:
+        if not isinstance(item, tuple):
+            continue
+        along, across = spans(other, horizontal)
+        if along[1] - along[0] >= across[1] - across[0] and along[0] - TOLERANCE_UM <= low and high <= along[1] + TOLERANCE_UM:
+            pieces.append(across)
+    start, end = spans(box, horizontal)[1]
+    grown = True
+    while grown:
+        grown = False
+        for piece_start, piece_end in pieces:
+            if piece_start <= end + TOLERANCE_UM and piece_end >= start - TOLERANCE_UM and (piece_start < start or piece_end > end):
+                start, end, grown = min(start, piece_start), max(end, piece_end), True
+    return end - start
+
+
+def on_rail(index, layer, point, rail):
+    # in a cell pin that touches the rail
+    for box, item in index.at(layer, point):
+        if isinstance(item, tuple) and item[0] == "cell pin" and inside(point, box) \
+                and box[0] <= rail[2] + TOLERANCE_UM and box[2] >= rail[0] - TOLERANCE_UM \
+                and box[1] <= rail[3] + TOLERANCE_UM and box[3] >= rail[1] - TOLERANCE_UM:
+            return True
+    return False
+
+
+def conductor(index, layer, first, second):
+    middle = ((first[0] + second[0]) / 2, (first[1] + second[1]) / 2)
+    shapes = [(box, item) for box, item in index.at(layer, middle) if isinstance(item, tuple)]
+    horizontal = abs(first[1] - second[1]) <= abs(first[0] - second[0])
+
+    # a grid wire holding both ends
+    holding = [(box, item) for box, item in shapes if inside(first, box) and inside(second, box)]
+    grid = [box for box, item in holding if item[0] == "grid"]
+    if grid:
+        box = max(grid, key=lambda box: box[2] - box[0] if horizontal else box[3] - box[1])
+        return cross_section(shapes, box, first, second, horizontal), "grid", None
+
+    # A cell's supply pin is a bar drawn on the rail in the same Metal1, so
+    # the two are one conductor, with the pin's fingers as dead ends. The
+    # solver puts nodes inside the pins into the rail's chain, so a segment
+    # through them carries rail current and is judged against the rail and
+    # the pin bars together.
+    for box, item in shapes:
+        if item[0] != "grid":
+            continue
+        along_rail = box[2] - box[0] >= box[3] - box[1]
+        start, end = spans(box, along_rail)[0]
+        along = sorted(point[0] if along_rail else point[1] for point in (first, second))
+        if along[0] < start - TOLERANCE_UM or along[1] > end + TOLERANCE_UM:
+            continue
+        if all(inside(point, box) or on_rail(index, layer, point, box) for point in (first, second)):
+            return cross_section(shapes, box, first, second, along_rail), "rail+pin", None
+
+    # a cell or macro pin holding both ends
+    if holding:
+        box, item = max(holding, key=lambda entry: entry[0][2] - entry[0][0] if horizontal else entry[0][3] - entry[0][1])
+        return cross_section(shapes, box, first, second, horizontal), item[0], item[1]
+
+    # A join between two shapes takes the grid wire's width where it
+    # touches the grid, else the narrower pin's.
     ends = []
     for point in (first, second):
-        shapes = [(min(box[2] - box[0], box[3] - box[1]), kind) for box, kind in index.at(layer, point) if inside(point, box)]
-        if not shapes:
+        found = [(min(box[2] - box[0], box[3] - box[1]), item[0], item[1]) for box, item in index.at(layer, point)
+                 if isinstance(item, tuple) and inside(point, box)]
+        if not found:
             return None
-        grid = [shape for shape in shapes if shape[1] == "grid"]
-        ends.append(max(grid or shapes))
+        grid = [entry for entry in found if entry[1] == "grid"]
+        ends.append(max(grid or found))
     grid = [end for end in ends if end[1] == "grid"]
     return min(grid or ends)
 
@@ -322,10 +414,27 @@ def wire_width(index, layer, first, second):
 def via_cuts(index, cut, first, second):
     for point in (second, first):
         for box, via in index.at(cut, point):
-            if inside(point, box, 0.5):
+            if isinstance(via, dict) and inside(point, box, 0.5):
                 return via
     return None
 
+
+def judge(worst, counts, key, ratio, density, unit, milliamperes, where):
+    counts[key] += 1
+    if key not in worst or ratio > worst[key][0]:
+        worst[key] = (ratio, density, unit, milliamperes, where)
+
+
+def bar_at(index, node):
+    for box, item in index.at(node[0], node[1:]):
+        if isinstance(item, tuple) and item[0] == "macro pin" and inside(node[1:], box):
+            return item[1]
+    return None
+
+
+# ----------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description="Supply grid current density at 1.25 times the workload against half the DC limit.")
@@ -333,6 +442,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF")
+    parser.add_argument("--power", required=True, help="instance power table of the same run")
+    parser.add_argument("--liberty", required=True, help="Liberty file of the power run's corner")
     parser.add_argument("--net", action="append", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -342,6 +453,8 @@ def main():
         kinds = dict(layers)
         order = [name for name, _ in layers]
         macros = read_macro_pins(arguments.lef)
+        watts = read_power(arguments.power)
+        supply = read_supply(arguments.liberty)
         text = read_text(arguments.def_file)
         units_match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
         if not units_match:
@@ -367,17 +480,36 @@ def main():
     # worst ratio per net, layer and kind
     worst, counts = {}, defaultdict(int)
     unmatched = defaultdict(int)
+    macro_nets, via_current, unpowered = set(), defaultdict(float), defaultdict(int)
+    landings, bar_segments, bar_ratio = defaultdict(int), defaultdict(int), defaultdict(float)
     for net in arguments.net:
         index = Index()
         for layer, box, kind in wires[net]:
-            index.add(layer, box, kind)
+            index.add(layer, box, (kind, None))
         for name, master, x, y, orientation in instances:
+            kind = "macro pin" if macros[master]["block"] else "cell pin"
+            narrowest = {}
             for pin, layer, box in macros[master]["shapes"]:
                 if pin not in pin_names[net]:
                     continue
+                narrowest[layer] = min(narrowest.get(layer, math.inf), box[2] - box[0], box[3] - box[1])
                 placed_box = orient(box, macros[master]["size"], orientation)
                 moved = (placed_box[0] + x, placed_box[1] + y, placed_box[2] + x, placed_box[3] + y)
-                index.add(layer, moved, "cell pin")
+                index.add(layer, moved, (kind, (name.replace("\\", ""), layer, moved)))
+                if kind == "macro pin":
+                    macro_nets.add((name.replace("\\", ""), net))
+
+            # All of a cell's own current is put through its narrowest
+            # supply shape, which bounds every finger.
+            if kind == "cell pin" and narrowest:
+                if name.replace("\\", "") not in watts:
+                    unpowered[net] += 1
+                    continue
+                for layer, width in narrowest.items():
+                    milliamperes = LOAD_SCALE * 1e3 * max(watts[name.replace("\\", "")], 0.0) / supply
+                    if layer in limits and width > 0:
+                        judge(worst, counts, (net, layer, "cell own"), milliamperes / width / (DERATING * limits[layer]),
+                              milliamperes / width, "mA/um", milliamperes, f"{width:.2f} um wide, {name} ({master})")
         for via, point in placed_vias[net]:
             if via not in def_vias or def_vias[via] is None:
                 faults.append(f"{net} places the via {via}, which neither the DEF nor the LEF defines")
@@ -388,13 +520,14 @@ def main():
 
         for first, second, amperes in segments[net]:
             milliamperes = LOAD_SCALE * amperes * 1e3
+            owner = None
             if first[0] == second[0]:
                 layer = first[0]
-                found = wire_width(index, layer, first[1:], second[1:])
+                found = conductor(index, layer, first[1:], second[1:])
                 if not found:
                     unmatched[(net, layer)] += 1
                     continue
-                width, kind = found
+                width, kind, owner = found
                 if width <= 0:
                     faults.append(f"{net} has a wire of no width on {layer} at ({first[1]:g}, {first[2]:g})")
                     continue
@@ -414,15 +547,20 @@ def main():
                 kind = "via"
                 density, unit = milliamperes / via["cuts"], "mA/cut"
                 where = f"{via['cuts']} cuts at ({second[1]:.2f}, {second[2]:.2f})"
+                for bar in {bar_at(index, first), bar_at(index, second)} - {None}:
+                    via_current[(bar[0], net)] += amperes
+                    landings[(net, bar)] += 1
             if layer not in limits:
                 faults.append(f"the technology LEF sets no DC limit for {layer}")
                 continue
             ratio = density / (DERATING * limits[layer])
-            key = (net, layer, kind)
-            counts[key] += 1
-            if key not in worst or ratio > worst[key][0]:
-                worst[key] = (ratio, density, unit, milliamperes, where)
+            judge(worst, counts, (net, layer, kind), ratio, density, unit, milliamperes, where)
+            if kind == "macro pin":
+                bar_segments[(net, owner)] += 1
+                bar_ratio[(owner[0], net)] = max(bar_ratio[(owner[0], net)], ratio)
 
+    for net, count in sorted(unpowered.items()):
+        faults.append(f"{count} cells on {net} have no row in the power table")
     for (net, layer), count in sorted(unmatched.items()):
         faults.append(f"{count} segments of {net} on {layer} lie on no wire, via or pin of the layout")
 
@@ -436,12 +574,50 @@ def main():
         lines.append(f"{net:<5} {layer:<10} {kind:<10} {count:>7} {milliamperes:>8.3f} {density:>9.3f} {unit:<7} {limit:>6.2f} {ratio:>6.3f}  {where}")
         rows.append({"net": net, "layer": layer, "kind": kind, "items": count, "worst_ma": f"{milliamperes:.6g}",
                      "density": f"{density:.6g}", "unit": unit, "limit": f"{limit:g}", "ratio": f"{ratio:.4f}", "at": where})
-        if ratio > 1.0 and kind != "cell pin":
+        if ratio > 1.0:
             faults.append(f"{net} {layer} {kind}: {density:.3f} {unit} is {ratio:.2f} times the limit of {limit:g}, {where}")
-    if not any(kind != "cell pin" for _, _, kind in worst):
+    if not any(kind == "grid" for _, _, kind in worst):
         faults.append("no segment of the grid was judged")
-    lines += ["", "Cell pin rows are the cells' and macros' own metal, which the solver joins to the rails; they are",
-              "shown, not judged."]
+    lines += ["", "Rail+pin rows are Metal1 segments that pass through the cells' supply pins, judged against the",
+              "rail and pin bars together. Cell own rows put each cell's own current through its narrowest",
+              "supply pin shape. Macro pin rows are the macros' own supply bars."]
+
+    # Current that a macro's bars carry from one strap to another crosses
+    # its vias twice, and its own draw once. A bar can pass current only
+    # between two vias.
+    lines += ["", "Macro bars at the workload. The pass-through is half of the current through the vias into a",
+              "macro's bars less its own draw. Where it exceeds the draw, every bar with two or more vias must",
+              "have segments judged above, none over the limit.", ""]
+    header = f"{'net':<5} {'draw mA':>8} {'vias mA':>8} {'pass mA':>8} {'bars':>5} {'unjudged':>8} {'ratio':>6}  {'rule':<11} macro"
+    lines += [header, "-" * len(header)]
+    macro_rows = []
+    for macro, net in sorted(macro_nets, key=lambda entry: (entry[1], entry[0])):
+        if macro not in watts:
+            faults.append(f"the power table has no row for {macro}")
+            continue
+        draw = 1e3 * max(watts[macro], 0.0) / supply
+        through = 1e3 * via_current[(macro, net)]
+        passing = (through - draw) / 2
+        fed = [bar for (on, bar), count in landings.items() if on == net and bar[0] == macro and count >= 2]
+        unjudged = sum(1 for bar in fed if not bar_segments[(net, bar)])
+        ratio = bar_ratio[(macro, net)]
+        if through < draw * (1 - BALANCE) - 1e-6:
+            rule = "short"
+            faults.append(f"the vias into the {net} bars of {macro} carry {through:.4f} mA, less than its own draw of {draw:.4f} mA")
+        elif passing <= draw:
+            rule = "own draw"
+        elif unjudged:
+            rule = "unjudged"
+            faults.append(f"{macro} passes {passing:.3f} mA of {net} through {unjudged} bars that no segment covers")
+        elif ratio > 1.0:
+            rule = "over limit"
+            faults.append(f"{macro} passes {passing:.3f} mA of {net} through bars at {ratio:.2f} times the limit")
+        else:
+            rule = "bars judged"
+        lines.append(f"{net:<5} {draw:>8.4f} {through:>8.3f} {passing:>8.3f} {len(fed):>5} {unjudged:>8} {ratio:>6.3f}  {rule:<11} {macro}")
+        macro_rows.append({"net": net, "macro": macro, "draw_ma": f"{draw:.6g}", "vias_ma": f"{through:.6g}",
+                           "pass_ma": f"{passing:.6g}", "fed_bars": len(fed), "unjudged_bars": unjudged,
+                           "bar_ratio": f"{ratio:.4f}", "rule": rule})
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -449,6 +625,11 @@ def main():
         writer = csv.DictWriter(stream, fieldnames=["net", "layer", "kind", "items", "worst_ma", "density", "unit", "limit", "ratio", "at"])
         writer.writeheader()
         writer.writerows(rows)
+    with open(out / "macro_bars.csv", "w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=["net", "macro", "draw_ma", "vias_ma", "pass_ma", "fed_bars", "unjudged_bars",
+                                                    "bar_ratio", "rule"])
+        writer.writeheader()
+        writer.writerows(macro_rows)
     (out / "current_density.txt").write_text("\n".join(lines) + "\n")
 
     print("\n".join(lines))
@@ -458,7 +639,7 @@ def main():
     if faults:
         print(f"signoff_current_density: FAIL, {len(faults)} faults")
         return 1
-    print(f"signoff_current_density: PASS, worst ratio {max(entry[0] for key, entry in worst.items() if key[2] != 'cell pin'):.3f}")
+    print(f"signoff_current_density: PASS, worst ratio {max(entry[0] for entry in worst.values()):.3f}")
     return 0
 
 
