@@ -9,117 +9,420 @@ rx_dfe Integration Notes
 1 Block
 =======
 
-rx_dfe is a flat hard block with 13 SRAM macros inside. Its outline is a
-rectangle twice as wide as it is tall, sized from the synthesized cell area
-at 53% utilization. Signals use Metal1 to Metal5, and the block grid uses
-Metal5 and TopMetal1. TopMetal2 is left to the chip and the block draws
-nothing on it. The ports and their behaviour are given in the rx_dfe
-Interface Specification.
+rx_dfe is a flat hard block of 3,132.96 x 1,580.04 um with 13 SRAM macros
+inside. Signals use Metal1 to Metal5, and the block grid uses Metal5 and
+TopMetal1. TopMetal2 is left to the chip, and the block draws nothing on it.
+The supply is 1.2 V, and the block is timed at the corners slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m40C. The function of every port is given in
+the rx_dfe Interface Specification. The figures in these notes are those
+of the signed-off layout route_03 unless stated.
 
 2 Pins
 ======
 
-The pins lie on three edges, in the order of the flow's pin order file
-(flow/pins/rx_dfe.pins), which transcribes the Doppler subsystem's port
-order for the north edge.
+Every signal pin lies on the north, south or west edge, 0.2 um wide and
+0.72 um deep. The north and south pins are on Metal4 and the west pins on
+Metal3. Table 1 gives the pins by group, with their positions measured from
+the west end of the north and south edges and from the south end of the
+west edge. The abstract LEF (rx_dfe.lef) holds every pin shape.
 
-Table 1. Pin placement.
+Table 1. Pins by group.
 
-=====  ==================================================================
-edge   pins, west to east or south to north
-=====  ==================================================================
-north  cube_req_*, cube_rd_*, cube_wr_* over the bank row; cfg_* and rsp_*
-       east of them; chirp_strobe at the east end
-south  mod_bits west of centre, clk and rst_n beside them
-west   tck, trst_n, tdr_*, scan_en, test_mode and the scan chain pins
-=====  ==================================================================
+==============  =====  =======  =====  ====================
+group           edge   layer    pins   position (um)
+==============  =====  =======  =====  ====================
+cube_req_*      north  Metal4   14     61.44 to 356.16
+cube_rd_*       north  Metal4   66     378.72 to 1,853.28
+cube_wr_*       north  Metal4   6      1,876.32 to 1,989.60
+cfg_*           north  Metal4   34     2,006.88 to 2,400.48
+rsp_*           north  Metal4   34     2,412.00 to 2,805.60
+chirp_strobe    north  Metal4   1      2,956.80
+mod_bits        south  Metal4   16     800.64 to 1,329.60
+clk             south  Metal4   1      1,370.88
+rst_n           south  Metal4   1      1,417.44
+scan_in         west   Metal3   8      47.46 to 1,438.92
+scan_out        west   Metal3   8      110.46 to 1,522.50
+tck, trst_n     west   Metal3   2      152.88, 173.88
+tdr_*           west   Metal3   6      194.88 to 300.30
+scan_tck_*      west   Metal3   2      321.30, 342.30
+scan_en         west   Metal3   1      363.30
+test_mode       west   Metal3   1      384.30
+==============  =====  =======  =====  ====================
 
-3 Timing
-========
+Each signal pin in the LEF carries the gate and diffusion area that the
+block connects to it (ANTENNAGATEAREA, ANTENNADIFFAREA), so that the chip's
+antenna check counts the block's side of every net that crosses the edge.
+The block's own wire on these nets is not included.
+
+3 Clocks and modes
+==================
+
+clk and tck are asynchronous, and the chip must time them as asynchronous
+clocks. The block is timed in the three modes of Table 2. Capture with
+scan_en low and test_mode high is not a timed mode of the block.
+
+Table 2. Modes.
+
+======  ============  ===========  =========  =======  ======================
+mode    clk           tck          test_mode  scan_en  use
+======  ============  ===========  =========  =======  ======================
+func    120 MHz       20 MHz       0          0        normal operation
+bist    120 MHz       20 MHz       0          0        memory BIST (Section 6)
+shift   30 MHz        20 MHz       1          1        scan shift (Section 7)
+======  ============  ===========  =========  =======  ======================
+
+The bist mode has the func constraints, because the March runs at the
+functional clock and every BIST enable comes from a register. In shift,
+rst_n and trst_n are held high.
+
+The clock insertion delay inside the block is given in Table 3 as the
+timing models carry it (max_clock_tree_path at the clock pins). The chip's
+clock tree should arrive at clk and tck balanced against its own registers
+that exchange data with the block, with this delay allowed for.
+
+Table 3. Clock insertion delay, latest register.
+
+===============  ========  ========
+corner           clk (ns)  tck (ns)
+===============  ========  ========
+slow_1p08V_125C  1.900     0.660
+typ_1p20V_25C    1.230     0.427
+fast_1p32V_m40C  0.851     0.298
+===============  ========  ========
+
+4 Port budgets
+==============
 
 Every input is registered at its edge and every output is driven from a
-register. The budgets that the block was closed to are given in Table 2,
-with a driver of sg13g2_buf_4 and a load of 20 fF at every port.
+register. The budgets that the block was closed to are given in Table 4,
+with a driver of sg13g2_buf_4 and a load of 20 fF at every port. A budget
+counts from the mean clock arrival at the block's registers, which the SDC
+of each mode gives as the arrival at one register clock pin
+(-reference_pin).
 
-Table 2. Port budgets.
+Table 4. Port budgets.
 
-====================  ========  =====================================
+====================  ========  ==========================================
 ports                 clock     outside delay, max (min 0 ns)
-====================  ========  =====================================
+====================  ========  ==========================================
 cube_*, cfg_*, rsp_*  clk       3.3 ns in and out
 chirp_strobe          clk       3.3 ns in
 mod_bits              clk       4.2 ns in
 tdr_*                 tck       25 ns in and out
 scan_*                clk, tck  25 ns in and out, shift mode
-====================  ========  =====================================
+====================  ========  ==========================================
 
-clk runs at 120 MHz and tck at 20 MHz, asynchronous to each other. Scan
-shifts at 30 MHz on clk. rst_n and trst_n are asserted asynchronously and
-released inside the block through two-flop synchronizers. Their minimum
-low times are 4 clk cycles and 2 tck cycles.
+rst_n and trst_n have no budget. Each is bounded by one clk period from
+the port to the registers that it reaches, with clock latency ignored. Table 5 gives the
+worst port slack of each group at these budgets, from the netlist with its
+parasitics. Setup is given at the slow corner and hold at the fast corner,
+in func mode and, for the scan ports, in shift mode.
 
-4 Power
-=======
+Table 5. Worst port slack at the budgets (ns).
 
-The chip feeds each rail at five taps spread evenly across the block's
-width, from TopMetal2 straps onto the block's TopMetal1 straps. The static
-IR drop limit is 2% per rail at 1.25 times the sustained load, which is
-1.6% at the workload's power. The IR and current-density figures at each
-tap are produced by ``make own-checks`` after a sign-off run.
+==============  ========  ========  ========  ========
+group           input     input     output    output
+                setup     hold      setup     hold
+==============  ========  ========  ========  ========
+cube_req_*      +1.717    +0.199    +4.010    +0.189
+cube_rd_*       +1.641    +0.189    +3.496    +0.167
+cube_wr_*                           +3.336    +0.276
+cfg_*           +1.812    +0.168    +3.331    +0.408
+rsp_*           +1.891    +0.219    +3.251    +0.205
+chirp_strobe    +3.827    +0.134
+mod_bits        +2.813    +0.120
+rst_n           +7.250
+trst_n          +7.677
+tdr_*           +19.253   +0.307    +23.166   +0.443
+scan_in, out    +6.421    +0.139    +6.597    +0.214
+scan_tck_*      +24.128   +0.074    +23.064   +0.453
+==============  ========  ========  ========  ========
 
-5 Test
+5 Resets
+========
+
+rst_n resets the clk domain and trst_n the tck domain. Both are asserted
+asynchronously and released inside the block through two-flop reset
+synchronizers. Their minimum low times are given in Table 6.
+
+Table 6. Minimum reset lengths.
+
+=======  ==================
+reset    minimum low time
+=======  ==================
+rst_n    4 clk cycles
+trst_n   2 tck cycles
+=======  ==================
+
+The two resets need no order. A reset of one domain creates no request and
+no completion in the other, and either may be applied alone. The clk domain
+leaves reset at the third rising clk edge after rst_n rises, and the tck
+domain at the second rising tck edge after trst_n rises. No port accepts or
+offers a transfer while the logic behind it is in reset. The effect of each
+reset alone is given in the interface specification, Section 2.
+
+6 Memory BIST
+=============
+
+6.1 Access
+----------
+
+The BIST is run from the chip's IEEE 1149.1 TAP through the block's test
+data register (TDR). The chip's TAP decodes an instruction of its own for
+the TDR and drives tdr_sel high while that instruction is current.
+tdr_capture, tdr_shift and tdr_update are the TAP states Capture-DR,
+Shift-DR and Update-DR, tdr_tdi is TDI, and tdr_tdo goes to the TAP's TDO
+multiplexer. The testbench's TAP controller has a 4-bit instruction
+register in which code 1000 selects the TDR and 1111 is BYPASS. The chip
+may choose other codes.
+
+The TDR is 16 bits long. Bit 0 leaves first on tdr_tdo and tdr_tdi enters
+bit 15. Table 7 gives its fields.
+
+Table 7. TDR fields.
+
+=======  ===========================  ===========================
+bits     update stage (written)       capture word (read)
+=======  ===========================  ===========================
+0        run request                  busy
+1        mask bit 0                   done
+13:2     mask bits 12:1               fail bits 11:0
+14       ignored                      fail bit 12
+15       ignored                      run request as held
+=======  ===========================  ===========================
+
+Mask bit i and fail bit i belong to macro i. Macro 0 is the window SRAM,
+macros 1 to 4 are the FFT delay lines of stages 1 to 4, and macros 5 to 12
+are the cube banks 0 to 7, as the interface specification, Section 8,
+lists them.
+
+6.2 Procedure
+-------------
+
+The run request crosses from tck to clk as a four-phase handshake. A run
+is made as follows, with test_mode and scan_en low, clk running at
+120 MHz and both resets released.
+
+1. Load the TDR instruction into the TAP.
+2. Scan the TDR with the request bit at 1 and the mask of the macros to
+   test, and pass Update-DR. A rising request clears the held done and
+   fail bits, and the clk domain starts the run when it sees the request
+   rise.
+3. Scan the TDR again with the same request and mask, and read the capture
+   word. busy is high while the run waits for the data path and while it
+   runs.
+4. Repeat step 3 until done reads 1. The fail bits captured with done are
+   the result, and a fail bit of 1 marks a failing macro.
+5. Scan the TDR with the request bit at 0 to end the handshake.
+
+A run over all 13 macros takes about 10,300 clk cycles, 86 us at 120 MHz,
+after the data path has drained. One TDR scan takes 21 tck cycles from
+Run-Test/Idle, about 1 us at 20 MHz. If the request falls before done, the
+run is aborted and done stays at 0. A new request is taken only after the
+abort has ended. done and the fail bits are held until trst_n or the next
+rising request. An rst_n that falls within the two tck edges in which the
+tck side confirms done leaves busy and done at 0, and the run must then be
+repeated.
+
+A run destroys the contents of the window, the FFT delay lines and the
+cube. The window must be loaded again after it, and every FFT frame in
+flight is dropped. During a run the gate takes no strobe, cube reads are
+held off (cube_req_ready low) and window packets are answered with status
+3.
+
+7 Scan
 ======
 
-Scan has eight clk chains (scan_in[i] to scan_out[i]) balanced to within
-one flop and one tck chain (scan_tck_in to scan_tck_out). Hold test_mode
-high for scan, and scan_en high to shift. Memory BIST is run through the
-block TDR from the chip's TAP, as the interface specification, Section 8,
-describes.
+Scan has eight clk chains (scan_in[i] to scan_out[i]) and one tck chain
+(scan_tck_in to scan_tck_out) of sg13g2_sdfrbpq flops, all shifted on the
+rising edge of their clock. Table 8 gives the chains as traced through the
+final netlist. rx_dfe_scan.txt gives them with their first and last flop
+and the order of every chain.
 
-6 Hand-off views
-================
+Table 8. Scan chains.
 
-The views for chip integration are written from the signed-off layout
-into build/rx_dfe/handoff by ``make handoff``. Each corner's timing model
-and parasitics come from an OpenROAD session of their own with only that
-corner's libraries loaded, because a session with several corners gives a
-view the slow corner's clock-to-output delays. Table 3 lists the files.
+=====  ============  =============  =====  ======
+chain  input         output         clock  length
+=====  ============  =============  =====  ======
+0      scan_in[0]    scan_out[0]    clk    1,182
+1      scan_in[1]    scan_out[1]    clk    1,182
+2      scan_in[2]    scan_out[2]    clk    1,182
+3      scan_in[3]    scan_out[3]    clk    1,183
+4      scan_in[4]    scan_out[4]    clk    1,182
+5      scan_in[5]    scan_out[5]    clk    1,182
+6      scan_in[6]    scan_out[6]    clk    1,182
+7      scan_in[7]    scan_out[7]    clk    1,183
+8      scan_tck_in   scan_tck_out   tck    53
+=====  ============  =============  =====  ======
 
-Table 3. Hand-off views.
+Every chain passes an even number of inverters, so no chain inverts its
+data.
 
-=========================  ==========================  ==========================================
-file                       made by                     checked
-=========================  ==========================  ==========================================
-rx_dfe.gds                 copy of the final GDS       equal to the signed-off file
-rx_dfe.lef                 write_abstract_lef with     203 pins, each signal pin on one edge
-                           -bloat_occupied_layers      (155 north, 18 south, 28 west), supply
-                                                       pins on TopMetal1, obstructions on
-                                                       Metal1 to TopMetal1
-rx_dfe_<corner>.lib        write_timing_model in func  every port present, clk and tck with
-                           mode, one session a corner  insertion delay, arcs on 190 of the 201
-                                                       signal ports, read back without error
-rx_dfe.v                   copy of the final netlist   equal to the signed-off file, scan
-                                                       inserted
-rx_dfe_<corner>.spef       extract_parasitics with     51,390 nets, as in the DEF, and equal to
-                           the kit's nominal RC rules  the sign-off parasitics
-rx_dfe.sdc                 write_sdc after the func    port budgets on sign-off's reference
-                           constraints, slow corner    pin, and each session's worst slack of
-                                                       every path group equal to sign-off's
-=========================  ==========================  ==========================================
+For scan, test_mode is held high. It bypasses both reset synchronizers,
+so that rst_n and trst_n reach every register directly, and holds the
+functional and BIST enables of every SRAM low. scan_en high shifts the
+chains and opens every clock gate. rst_n and trst_n are held high while
+the chains shift. The chains shift at up to 30 MHz on clk and 20 MHz on
+tck, with 25 ns outside the block for every scan input and output. In
+functional mode the scan outputs carry the state of the last flop of each
+chain and must be ignored.
+
+8 Power
+=======
+
+The block's supply pins are the TopMetal1 shapes of VDD and VSS in the
+LEF, which are those of the final layout's pins. The chip feeds each rail
+at five taps from TopMetal2 straps. The static IR drop limit is 2% per rail
+at 1.25 times the sustained load, which is 1.6% at the workload's power,
+and the current density in every grid segment and via at 1.25 times the
+workload current stays under half of the technology LEF's DC limit.
+
+Table 9 lists the taps. Its figures come from the signed-off run's power
+and IR analysis (``make own-checks``) and are not yet entered, because the
+grid is being changed. The current density of a TopVia2 array is given for the largest array that
+a 10 x 8 um tap pin holds, 5 x 4 cuts (0.9 um cuts at 1.96 um pitch, 9.74
+x 7.78 um with their enclosure), whose derated limit is 100 mA.
+
+Table 9. Supply taps (placeholder, to be filled from the signed-off run).
+
+=====  ===  ======  ======  ==========  ==========  ========  =================  ==================
+net    tap  x (um)  y (um)  I workload  I x 1.25    IR drop   J landing          J TopVia2 4 x 4
+                            (mA)        (mA)        (mV)      (share of derated  (share of derated
+=====  ===  ======  ======  ==========  ==========  ========  =================  ==================
+VDD    1    TBD     TBD     TBD         TBD         TBD       TBD                TBD
+VDD    2    TBD     TBD     TBD         TBD         TBD       TBD                TBD
+VDD    3    TBD     TBD     TBD         TBD         TBD       TBD                TBD
+VDD    4    TBD     TBD     TBD         TBD         TBD       TBD                TBD
+VDD    5    TBD     TBD     TBD         TBD         TBD       TBD                TBD
+VSS    1    TBD     TBD     TBD         TBD         TBD       TBD                TBD
+VSS    2    TBD     TBD     TBD         TBD         TBD       TBD                TBD
+VSS    3    TBD     TBD     TBD         TBD         TBD       TBD                TBD
+VSS    4    TBD     TBD     TBD         TBD         TBD       TBD                TBD
+VSS    5    TBD     TBD     TBD         TBD         TBD       TBD                TBD
+=====  ===  ======  ======  ==========  ==========  ========  =================  ==================
+
+The workload power of route_03 was 88.4 mW (73.7 mA at 1.2 V). It is an
+estimate, because the power run uses the typical corner.
+
+9 What the chip provides
+========================
+
+The chip must provide the following over and around the block.
+
+- A TopMetal2 strap over each of the ten taps, joined to the tap's
+  TopMetal1 pin shape by a TopVia2 array of at least the size in Table 9.
+- The kit's TM2.bR spacing of 5 um between TopMetal2 lines where one of
+  them is wider than 5 um and they run side by side for more than 50 um,
+  in power straps and rings too.
+- No chip metal on Metal1 to TopMetal1 inside the block's outline. The LEF
+  obstructs these layers over the whole outline, with the pin shapes cut
+  out.
+- Room at the north, south and west edges for the wires to the pins. The
+  east edge has no pins.
+- Metal fill for the block's area before the chip's density check. The
+  block's GDS holds no fill yet, and the density rules have not been run
+  on it.
+
+10 Hand-off views
+=================
+
+10.1 Files
+----------
+
+The views are written from the final layout into build/rx_dfe/handoff by
+``make handoff``, and ``make handoff-check`` reads each of them back
+(Section 10.4). Table 10 lists the files.
+
+Table 10. Hand-off views.
+
+===========================  =========================================  ==========================================
+file                         made by                                    read back on route_03
+===========================  =========================================  ==========================================
+rx_dfe.gds                   copy of the final GDS                      equal to the signed-off file, one top
+                                                                        cell rx_dfe, extent equal to the die,
+                                                                        no shape on TopMetal2
+rx_dfe.lef                   flow/handoff_lef.py from the final DEF's   203 pins, each signal pin on its edge of
+                             pins                                       the pin order, supply pins equal to the
+                                                                        DEF's pin shapes, obstructions and pins
+                                                                        covering the die on Metal1 to TopMetal1
+rx_dfe_func_<corner>.lib,    write_timing_model, one OpenROAD session   201 ports, arcs on 188 (func) and 134
+rx_dfe_shift_<corner>.lib    a corner and mode, then raised to the      (shift, all 20 scan ports among them),
+                             netlist's port slacks (Section 10.2)       read beside the kit's Liberty
+rx_dfe_<corner>.spef         extract_parasitics with the kit's nominal  read with the netlist, slacks as
+                             rules, scaled for slow and fast            sign-off's (Section 10.4)
+rx_dfe_<mode>.sdc            write_sdc after the project constraints    stands alone, port slacks within 2 ps
+                             of each mode, slow corner                  of sign-off's in every mode and corner
+rx_dfe.v                     copy of the final netlist                  equal to the signed-off file, scan
+                                                                        inserted, without the 20 antenna diodes
+rx_dfe_scan.txt              flow/handoff_scan.py, chains traced        9 chains hold all 9,511 scan flops
+                             through the final netlist
+===========================  =========================================  ==========================================
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
 SRAMs have no fast view at -40 C, so the fast corner takes their
-fast_1p32V_m55C view, as sign-off does. The kit's RC rules are nominal,
-so the SPEF of the slow corner scales every capacitance by 1.12 and that
-of the fast corner by 0.88 through its capacitance unit.
+fast_1p32V_m55C view, as sign-off does. The kit's RC rules are nominal, so
+the SPEF of the slow corner scales every capacitance by 1.12 and that of
+the fast corner by 0.88 through its capacitance unit.
 
-The timing models are written without the set_driving_cell line of the
-constraints, because the model would otherwise count that driver into
-every arc from an input. The written SDC keeps it. The models are
-computed under the constraints' on-chip variation derates (0.95 early and
-1.05 late), so the chip should not derate the block's arcs again.
+10.2 Timing models
+------------------
 
-In func mode scan_en and test_mode are held at 0 and the scan inputs are
-false paths. Their 11 ports (scan_en, test_mode, scan_in[7:0] and
-scan_tck_in) therefore appear in the models without arcs, and scan is not
-timed at the chip through these views.
+Each corner's models come from an OpenROAD session with only that corner's
+libraries loaded, because a session with several corners gives the fast
+model the slow corner's clock-to-output delays. They are written without
+the set_driving_cell line of the constraints, which the model would
+otherwise count into every arc from an input.
+
+The timer writes its models without the on-chip variation derates (0.95
+early, 1.05 late), so a model as written reads up to 0.26 ns more setup
+slack and 0.19 ns more hold slack at an input than the netlist does at the
+same budget. Each port's arcs are therefore raised by that difference,
+measured at the budgets with the netlist in the static timer and the model
+under a wrapper in OpenROAD. At every input the raised model then reads the
+netlist's slack. An output has one delay table for setup and hold, which
+cannot hold both the late and the early path, and the tck outputs tdr_tdo
+and scan_tck_out read up to 30 ps more slack through the model than in
+the netlist. The derates are thus contained in the models, and the chip
+should not derate the block's arcs again.
+
+The func model has arcs on every port but the clocks and scan_in,
+scan_tck_in, scan_en and test_mode, which func holds or false-paths. The
+shift model frees scan_en and test_mode from their case analysis in its
+own session, so that it has their arcs to clk and tck. These two and the
+resets are not raised, because the shift constraints hold the two and the
+resets have no budget, so their arcs carry no derate.
+
+10.3 Constraints
+----------------
+
+Each mode has an SDC of its own that stands alone. It sources no file,
+uses no variable and gives every budget as a number. A budget counts from
+the clock arrival at its -reference_pin, the register nearest the mean
+arrival at the slow corner. At the typical and fast corners that register
+arrives within 5.5 ps of the one that sign-off chooses there. The bist SDC
+equals the func SDC.
+
+10.4 Read-back
+--------------
+
+``make handoff-check`` reads the views as the chip would and fails on any
+problem. KLayout reads the GDS. OpenROAD reads the LEF and each model
+beside the kit's LEF and Liberty under a wrapper top that instantiates
+rx_dfe. The static timer reads the netlist, the SPEF and the SDC in each
+mode and corner, and its port slacks are compared with those of sign-off's
+timing run, moved to the same reference pin. The report is
+build/rx_dfe/handoff_work/check/handoff_check.rpt.
+
+On route_03 the read-back found no problem. Its warnings are these.
+
+- The netlist leaves out the 20 antenna diodes of the layout, so the timer
+  warns that the SPEF names their pins. The chip's LVS must take the
+  diodes from the GDS.
+- The tck outputs read up to 30 ps more slack through the models than in
+  the netlist (Section 10.2).
+- Sign-off's timing run lists no endpoint whose worst hold path starts at
+  a tdr_* input, so those hold slacks are compared with nothing.
+
+The read-back does not check the LEF against the GDS beyond the outline,
+the antenna areas in the LEF, the model arcs of scan_en, test_mode and the
+resets, or the capture state of scan.

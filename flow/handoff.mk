@@ -2,12 +2,21 @@
 # handoff.mk: abstract, timing and parasitic views for the chip
 # ----------------------------------------------------------------------
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_WORK    = $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   = func shift bist
+MODEL_MODES     = func shift
+SDC_CORNER      = slow_1p08V_125C
 RC_RULES        = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+SIGNOFF_OUT    ?= $(PROJECT_DIR)/build/signoff/rx_dfe
+HANDOFF_RUN     = openroad -no_init -no_splash -exit -threads 1
+HANDOFF_STA     = sta -no_init -no_splash -exit -threads 1
+MODEL_DIR       = $(HANDOFF_WORK)/model
+CHECK_DIR       = $(HANDOFF_WORK)/check
+CHECK_SCRIPT    = $(PROJECT_DIR)/flow/handoff_check.py
 
 # capacitance unit of each corner's SPEF, the sign-off spread of the
 # nominal rules
@@ -15,50 +24,155 @@ CAP_SCALE_slow_1p08V_125C = 1.12
 CAP_SCALE_typ_1p20V_25C   = 1
 CAP_SCALE_fast_1p32V_m40C = 0.88
 
+# ports that the shift model frees from their case analysis
+FREE_func  =
+FREE_shift = scan_en test_mode
+FREE_bist  =
+
 # The SRAMs' fast view is at -55 C, so each macro takes the view of
 # the corner's kind.
 corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
   $(foreach sram,$(SRAMS),$(wildcard $(SRAM_DIR)/lib/$(sram)_$(firstword $(subst _, ,$(1)))_*.lib))
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/rx_dfe,.gds .lef .v .sdc \
-                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+# stem MODE_CORNER
+stem_mode   = $(firstword $(subst _, ,$(1)))
+stem_corner = $(patsubst $(call stem_mode,$(1))_%,%,$(1))
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/rx_dfe,.gds .lef .v _scan.txt \
+                  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef \
+                    $(foreach mode,$(MODEL_MODES),_$(mode)_$(corner).lib)))
 
 # ----------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------
 
-# One session a corner, so that no view mixes the corners' delays:
-# $(call handoff_session,CORNER,EXTRA VIEWS)
-define handoff_session
-	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+# Each corner's parasitics, timing models and constraints come from
+# OpenROAD sessions of their own, so that no view mixes the corners'
+# delays.
+define handoff_environment
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(MODEL_DIR)
 	@test $(words $(call corner_libs,$(1))) -eq $(words x $(SRAMS)) || { echo "handoff: $(1) lacks a library"; exit 1; }
 	HANDOFF_CORNER=$(1) \
-	HANDOFF_EXTRA="$(2)" \
 	HANDOFF_DIR=$(HANDOFF_DIR) \
 	HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_LEFS="$(LEFS)" \
 	HANDOFF_LIBS="$(call corner_libs,$(1))" \
-	HANDOFF_DEF=$(FINAL_DEF) \
-	HANDOFF_RULES=$(RC_RULES) \
-	HANDOFF_SCALE=$(CAP_SCALE_$(1)) \
-	HANDOFF_SDC=$(SDC) \
-	SIGNOFF_MODE=func \
-	  openroad -no_init -no_splash -exit -threads 1 $(PROJECT_DIR)/flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
-	  || { tail -n 30 $(HANDOFF_WORK)/$(1).log; exit 1; }
+	HANDOFF_DEF=$(FINAL_DEF)
 endef
 
-HANDOFF_INPUTS = $(FINAL_DEF) $(SDC) $(RC_RULES) $(PROJECT_DIR)/flow/handoff.tcl $(PROJECT_DIR)/flow/handoff.mk
+# $(call handoff_parasitics,CORNER)
+define handoff_parasitics
+	$(call handoff_environment,$(1)) \
+	HANDOFF_RULES=$(RC_RULES) \
+	HANDOFF_SCALE=$(CAP_SCALE_$(1)) \
+	  $(HANDOFF_RUN) $(PROJECT_DIR)/flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics_$(1).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/parasitics_$(1).log; exit 1; }
+endef
 
-# The slow session also writes the abstract and the constraints.
-$(HANDOFF_DIR)/rx_dfe_slow_1p08V_125C.lib $(HANDOFF_DIR)/rx_dfe_slow_1p08V_125C.spef \
-  $(HANDOFF_DIR)/rx_dfe.lef $(HANDOFF_DIR)/rx_dfe.sdc &: $(HANDOFF_INPUTS)
-	$(call handoff_session,slow_1p08V_125C,lef sdc)
+# $(call handoff_session,CORNER,MODE,MODEL FILE,SDC,NAME)
+define handoff_session
+	$(call handoff_environment,$(1)) \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/rx_dfe_$(1).spef \
+	HANDOFF_SDC=$(SDC) \
+	HANDOFF_MODEL=$(3) \
+	HANDOFF_FREE="$(FREE_$(2))" \
+	HANDOFF_WRITE_SDC=$(4) \
+	HANDOFF_NAME=$(5) \
+	SIGNOFF_MODE=$(2) \
+	  $(HANDOFF_RUN) $(PROJECT_DIR)/flow/handoff.tcl > $(HANDOFF_WORK)/$(5).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/$(5).log; exit 1; }
+endef
 
-$(HANDOFF_DIR)/rx_dfe_typ_1p20V_25C.lib $(HANDOFF_DIR)/rx_dfe_typ_1p20V_25C.spef &: $(HANDOFF_INPUTS)
-	$(call handoff_session,typ_1p20V_25C)
+# $(call port_slacks,CORNER,MODE,TABLE,SIGN-OFF FACTS)
+define port_slacks
+	CHECK_LIBS="$(call corner_libs,$(1))" \
+	CHECK_NETLIST=$(HANDOFF_DIR)/rx_dfe.v \
+	CHECK_SPEF=$(HANDOFF_DIR)/rx_dfe_$(1).spef \
+	CHECK_SDC=$(HANDOFF_DIR)/rx_dfe_$(2).sdc \
+	$(if $(4),CHECK_SIGNOFF_FACTS=$(4)) \
+	CHECK_OUT=$(3).part \
+	  $(HANDOFF_STA) $(PROJECT_DIR)/flow/handoff_timing.tcl > $(basename $(3)).log 2>&1 \
+	  || { tail -n 30 $(basename $(3)).log; exit 1; }
+	mv $(3).part $(3)
+endef
 
-$(HANDOFF_DIR)/rx_dfe_fast_1p32V_m40C.lib $(HANDOFF_DIR)/rx_dfe_fast_1p32V_m40C.spef &: $(HANDOFF_INPUTS)
-	$(call handoff_session,fast_1p32V_m40C)
+# $(call model_slacks,CORNER,MODE,MODEL FILE,TABLE,REFERENCE TABLE)
+define model_slacks
+	python3 $(CHECK_SCRIPT) model-sdc --sdc $(HANDOFF_DIR)/rx_dfe_$(2).sdc --ports $(5) --out $(basename $(4)).sdc
+	CHECK_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(HANDOFF_DIR)/rx_dfe.lef" \
+	CHECK_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(3)" \
+	CHECK_WRAPPER=$(MODEL_DIR)/wrapper.v \
+	CHECK_SDC=$(basename $(4)).sdc \
+	CHECK_OUT=$(4).part \
+	  $(HANDOFF_RUN) $(PROJECT_DIR)/flow/handoff_model_check.tcl > $(basename $(4)).log 2>&1 \
+	  || { tail -n 30 $(basename $(4)).log; exit 1; }
+	mv $(4).part $(4)
+endef
+
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rx_dfe_$(corner).spef)
+VIEW_SCRIPTS  = $(SDC) $(PROJECT_DIR)/flow/handoff.tcl
+SLACK_SCRIPTS = $(PROJECT_DIR)/flow/handoff_timing.tcl $(PROJECT_DIR)/flow/handoff_ports.tcl
+MODEL_SCRIPTS = $(PROJECT_DIR)/flow/handoff_model_check.tcl $(PROJECT_DIR)/flow/handoff_ports.tcl $(CHECK_SCRIPT)
+
+MODEL_STEMS   = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
+# kept when a single view is asked for
+.SECONDARY: $(HANDOFF_SPEFS) $(MODEL_DIR)/wrapper.v $(foreach stem,$(MODEL_STEMS),$(MODEL_DIR)/rx_dfe_$(stem).written.lib \
+              $(MODEL_DIR)/netlist_$(stem).tsv $(MODEL_DIR)/written_$(stem).tsv)
+
+$(HANDOFF_DIR)/rx_dfe_%.spef: $(FINAL_DEF) $(RC_RULES) $(PROJECT_DIR)/flow/handoff_parasitics.tcl
+	$(call handoff_parasitics,$*)
+
+# one set of constraints a mode, written at the slow corner
+$(HANDOFF_DIR)/rx_dfe_%.sdc: $(HANDOFF_DIR)/rx_dfe_$(SDC_CORNER).spef $(VIEW_SCRIPTS)
+	$(call handoff_session,$(SDC_CORNER),$*,,1,sdc_$*)
+
+# ----------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------
+
+# The timer writes a model without the derates, which reads more slack
+# at the ports than the netlist. Each port's arcs are raised by that
+# difference, measured at the budgets: the netlist in the static timer,
+# the model under a wrapper in OpenROAD. Ports that the mode holds keep
+# their arcs as written.
+$(MODEL_DIR)/wrapper.v: $(HANDOFF_DIR)/rx_dfe.v $(CHECK_SCRIPT)
+	mkdir -p $(MODEL_DIR)
+	python3 $(CHECK_SCRIPT) wrapper --netlist $< --out $@
+
+$(MODEL_DIR)/rx_dfe_%.written.lib: $(HANDOFF_SPEFS) $(VIEW_SCRIPTS)
+	$(call handoff_session,$(call stem_corner,$*),$(call stem_mode,$*),$@,0,model_$*)
+
+$(MODEL_DIR)/netlist_%.tsv: $(HANDOFF_DIR)/rx_dfe.v $(HANDOFF_SPEFS) $(HANDOFF_DIR)/rx_dfe_func.sdc $(HANDOFF_DIR)/rx_dfe_shift.sdc $(SLACK_SCRIPTS)
+	mkdir -p $(MODEL_DIR)
+	$(call port_slacks,$(call stem_corner,$*),$(call stem_mode,$*),$@)
+
+$(MODEL_DIR)/written_%.tsv: $(MODEL_DIR)/rx_dfe_%.written.lib $(MODEL_DIR)/netlist_%.tsv $(MODEL_DIR)/wrapper.v \
+                            $(HANDOFF_DIR)/rx_dfe.lef $(MODEL_SCRIPTS)
+	$(call model_slacks,$(call stem_corner,$*),$(call stem_mode,$*),$<,$@,$(MODEL_DIR)/netlist_$*.tsv)
+
+$(HANDOFF_DIR)/rx_dfe_%.lib: $(MODEL_DIR)/rx_dfe_%.written.lib $(MODEL_DIR)/netlist_%.tsv $(MODEL_DIR)/written_%.tsv \
+                             $(PROJECT_DIR)/flow/handoff_model.py
+	python3 $(PROJECT_DIR)/flow/handoff_model.py --model $< --netlist-ports $(MODEL_DIR)/netlist_$*.tsv \
+	  --model-ports $(MODEL_DIR)/written_$*.tsv --sdc $(HANDOFF_DIR)/rx_dfe_$(call stem_mode,$*).sdc \
+	  --out $@ > $(MODEL_DIR)/raised_$*.txt
+	head -n 1 $(MODEL_DIR)/raised_$*.txt
+
+# ----------------------------------------------------------------------
+# Abstract and scan description
+# ----------------------------------------------------------------------
+
+# pins and supply pins as placed, obstructions with the pins cut out
+$(HANDOFF_DIR)/rx_dfe.lef: $(FINAL_DEF) $(PROJECT_DIR)/flow/handoff_lef.py
+	mkdir -p $(HANDOFF_DIR)
+	python3 $(PROJECT_DIR)/flow/handoff_lef.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	  --cell-lef $(filter-out $(TECH_LEF),$(LEFS)) --out $@
+
+# chains traced through the final netlist, settings from the shift
+# constraints
+$(HANDOFF_DIR)/rx_dfe_scan.txt: $(FINAL_DEF) $(HANDOFF_DIR)/rx_dfe_shift.sdc $(PROJECT_DIR)/flow/handoff_scan.py
+	python3 $(PROJECT_DIR)/flow/handoff_scan.py --netlist $(FINAL_DIR)/rx_dfe.v --shift-sdc $(HANDOFF_DIR)/rx_dfe_shift.sdc --out $@
 
 # ----------------------------------------------------------------------
 # Copies
@@ -74,3 +188,29 @@ $(HANDOFF_DIR)/rx_dfe.v: $(FINAL_DEF)
 
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
+
+# ----------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------
+
+CHECK_REPORT = $(CHECK_DIR)/handoff_check.rpt
+CHECK_TABLES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(CHECK_DIR)/ports_$(mode)_$(corner).tsv)) \
+               $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(CHECK_DIR)/model_$(mode)_$(corner).tsv))
+
+# netlist, parasitics and constraints in the static timer as the chip
+# reads them, one session a mode and corner
+$(CHECK_DIR)/ports_%.tsv: $(HANDOFF_VIEWS) $(SLACK_SCRIPTS)
+	mkdir -p $(CHECK_DIR)
+	$(call port_slacks,$(call stem_corner,$*),$(call stem_mode,$*),$@,$(SIGNOFF_OUT)/timing/$(call stem_mode,$*)/$(call stem_corner,$*)/sta.tsv)
+
+# abstract and timing model under a wrapper in OpenROAD, beside the
+# kit's views
+$(CHECK_DIR)/model_%.tsv: $(CHECK_DIR)/ports_%.tsv $(MODEL_DIR)/wrapper.v $(MODEL_SCRIPTS)
+	$(call model_slacks,$(call stem_corner,$*),$(call stem_mode,$*),$(HANDOFF_DIR)/rx_dfe_$*.lib,$@,$<)
+
+# Every view is read back, and any problem fails the target.
+handoff-check: $(CHECK_TABLES)
+	python3 $(CHECK_SCRIPT) summary --views $(HANDOFF_DIR) --check $(CHECK_DIR) --work $(HANDOFF_WORK) \
+	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_DIR)/rx_dfe.v --pins $(PIN_FILE) \
+	  --signoff $(SIGNOFF_OUT)/timing --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	  --model-modes $(MODEL_MODES) --out $(CHECK_REPORT)

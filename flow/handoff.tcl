@@ -1,13 +1,14 @@
 # ----------------------------------------------------------------------
-# handoff.tcl: abstract, timing and parasitic views of one corner
+# handoff.tcl: timing model and constraints of one corner and mode
 # ----------------------------------------------------------------------
 
 set corner   $::env(HANDOFF_CORNER)
+set mode     $::env(SIGNOFF_MODE)
 set out_dir  $::env(HANDOFF_DIR)
-set extra    $::env(HANDOFF_EXTRA)
 set work_dir $::env(HANDOFF_WORK)
+set name     $::env(HANDOFF_NAME)
 
-# Layout and this corner's libraries
+# Layout, this corner's libraries and parasitics
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
 }
@@ -15,43 +16,7 @@ foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 read_def $::env(HANDOFF_DEF)
-
-# Abstract
-if {"lef" in $extra} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/rx_dfe.lef
-}
-
-# ----------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-set raw_spef $work_dir/$corner.raw.spef
-write_spef $raw_spef
-
-# The kit's rules are nominal. The slow and fast corners scale every
-# capacitance through the capacitance unit, as sign-off does.
-set raw [open $raw_spef]
-set spef [open $out_dir/rx_dfe_$corner.spef w]
-set scaled 0
-while {[gets $raw line] >= 0} {
-  if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
-    puts $spef "*C_UNIT $::env(HANDOFF_SCALE) PF"
-    set scaled 1
-    break
-  }
-  puts $spef $line
-}
-fcopy $raw $spef
-close $raw
-close $spef
-file delete $raw_spef
-if {!$scaled} {
-  error "handoff.tcl: no *C_UNIT 1 PF line in the extracted SPEF"
-}
-
-read_spef $out_dir/rx_dfe_$corner.spef
+read_spef $::env(HANDOFF_SPEF)
 
 # ----------------------------------------------------------------------
 # Constraints
@@ -73,7 +38,7 @@ close $source_sdc
 if {![llength $drivers]} {
   error "handoff.tcl: no set_driving_cell line in $::env(HANDOFF_SDC)"
 }
-set model_sdc $work_dir/$corner.model.sdc
+set model_sdc $work_dir/$name.model.sdc
 set model_file [open $model_sdc w]
 puts -nonewline $model_file [join $kept "\n"]
 close $model_file
@@ -90,7 +55,24 @@ set sta_gated_clock_checks_enabled 1
 # Timing model
 # ----------------------------------------------------------------------
 
-write_timing_model -library_name rx_dfe_$corner -cell_name rx_dfe $out_dir/rx_dfe_$corner.lib
+# The shift model frees scan_en and test_mode, which shift holds at 1,
+# so that their arcs to clk and tck reach the model. Held by case
+# analysis, they would have none.
+set held_ports {}
+if {$::env(HANDOFF_FREE) ne ""} {
+  set held_ports [get_ports $::env(HANDOFF_FREE)]
+  unset_case_analysis $held_ports
+}
+
+# The timer leaves the derates out of the model, so the model is raised
+# to the netlist's port slacks in a later step.
+if {$::env(HANDOFF_MODEL) ne ""} {
+  write_timing_model -library_name rx_dfe_${mode}_$corner -cell_name rx_dfe $::env(HANDOFF_MODEL)
+}
+
+if {[llength $held_ports]} {
+  set_case_analysis 1 $held_ports
+}
 
 # ----------------------------------------------------------------------
 # Constraints as read
@@ -104,6 +86,21 @@ report_checks -path_delay min_max -format end -group_path_count 1 -digits 4
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 
-if {"sdc" in $extra} {
-  write_sdc -no_timestamp $out_dir/rx_dfe.sdc
+# The written constraints stand alone: every budget is a number, and
+# the reference pins are this corner's choice.
+if {$::env(HANDOFF_WRITE_SDC)} {
+  set written $work_dir/$name.written.sdc
+  write_sdc -no_timestamp -digits 4 $written
+  set rule "# [string repeat - 70]"
+  set sdc [open $out_dir/rx_dfe_$mode.sdc w]
+  puts $sdc $rule
+  puts $sdc "# rx_dfe_$mode.sdc: $mode mode constraints of rx_dfe"
+  puts $sdc $rule
+  puts $sdc ""
+  puts $sdc "# Port budgets count from the clock arrival at each -reference_pin,"
+  puts $sdc "# the register nearest the mean arrival at $corner."
+  set body [open $written]
+  fcopy $body $sdc
+  close $body
+  close $sdc
 }
