@@ -79,6 +79,7 @@
       "+test=saturate",
       "+test=cube",
       "+test=bist",
+      "+test=collar",
       "+test=reset +verilator+rand+reset+2"
     ]
   },

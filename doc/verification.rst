@@ -13,7 +13,10 @@ The self-checking testbench rx_dfe_tb was written from the interface
 specification and the design specification alone. It holds the design once,
 as dut, with its default CHANNELS = 4, and drives it only at its ports. It
 reaches inside nothing, uses no DPI and writes no file. It runs in Verilator 5
-(--binary --timing) and in the team's simulator, in two or four states.
+(--binary --timing) and in the team's simulator, in two or four states. A
+second build of the same bench, the fault bench, adds tb/sram_fault.sv, which
+reaches into the SRAM models to plant faults for the memory BIST (Section
+2.6).
 
 The testbench consists of the files in Table 1.
 
@@ -24,7 +27,9 @@ file                     contents
 =======================  ==========================================================
 tb/rx_dfe_tb.sv          clocks, port engine, checks, test case reader and the runs
 tb/tap_controller.sv     model of the chip's IEEE 1149.1 TAP controller
-tb/run_bench.sh          builds the bench in build/bench/ and runs every run
+tb/sram_fault.sv         stuck data-out and address bits in the SRAM models, bound
+                         into the fault bench only
+tb/run_bench.sh          builds both benches in build/bench/ and runs every run
 =======================  ==========================================================
 
 1.1 Clocks and timing reference
@@ -138,10 +143,10 @@ new word. A word of any other chirp must hold its last contents.
 2 Runs
 ======
 
-The testbench has nine runs, selected by +test=NAME and optionally +seed=N.
-A run ends with the line BENCH PASS or BENCH FAIL. Table 4 gives what each run
-checks and the findings of the plan review (rx_dfe Plan Review) that it
-covers.
+The testbench has ten runs, selected by +test=NAME and optionally +seed=N,
+and the fault bench has an eleventh, fault. A run ends with the line BENCH
+PASS or BENCH FAIL. Table 4 gives what each run checks and the findings of
+the plan review (rx_dfe Plan Review) that it covers.
 
 Table 4. Runs.
 
@@ -205,6 +210,12 @@ bist        a March run of all 13 macros through the TAP: busy, done,     interf
             edges after the request's update edge, which aborts the run
             in each of its states; (h) rst_n just after done reaches tck
             leaves busy and done at 0, and the repeated run ends
+collar      a March run of the window and the stage 2 to 4 delay lines    design specification, Section 6.3;
+            with test_mode pulsed in the idle upper half of the sweep in  interface specification, Section 8
+            every element of both ports: no assertion and no fail bit;
+            test_mode over the first writes of ones on port B: fail bits
+            2 to 4 set and bit 0 clear; then a clean run of all 13
+            macros
 reset       random register contents and random inputs during both        interface specification, Section 2;
             resets, which fall 1 ps after time 0; a register read and a   R9; N1; interface specification,
             cube read at edge 1 after each clk reset; rst_n alone during  Section 9
@@ -217,6 +228,10 @@ reset       random register contents and random inputs during both        interf
             completion); in test mode a 1 ns rst_n pulse one clk edge
             after a request's update edge (every register at its reset
             value, no run)
+fault       fault bench only: one stuck data-out or address bit in the    interface specification, Section 8
+            macro and port that the plusargs name; a run of all 13
+            macros sets exactly that macro's fail bit, and a run of the
+            other 12 sets none; with no fault, no fail bit
 ==========  ============================================================  ====================================
 
 Findings R10 to R15 concern the floorplan, the clock tree and the power grid
@@ -266,21 +281,98 @@ within those two edges.
 2.4 Fail bits in test mode
 --------------------------
 
-The kit's SRAM models have no faults, so a March run in functional mode
-never sets a fail bit. test_mode holds every SRAM enable low, and a run in
-test mode therefore reads the held output of each macro, a constant that
-cannot match both backgrounds. Every selected macro must fail and no other.
-The bench raises test_mode only while no run is active, because each SRAM
-wrapper asserts that its BIST enables change only between idle cycles.
+The kit's SRAM models have no faults, so outside the fault bench a March run
+in functional mode sets a fail bit only where test_mode withholds accesses.
+test_mode holds every SRAM enable low, and a run in test mode therefore reads
+the held output of each macro, a constant that cannot match both
+backgrounds. Every selected macro must fail and no other. Run bist raises
+test_mode only while no run is active, because each SRAM wrapper asserts that
+its BIST enables change only between idle cycles.
 
-2.5 Surviving mutants
+2.5 Collar address ranges
+-------------------------
+
+The collar of a 256-word macro issues nothing while the 512-address sweep is
+in its upper half. These idle spans are 256 clk cycles long in elements 0 and
+5 and 512 in the four elements with two operations, and the spans of
+elements 2 and 3 adjoin. Run collar selects only the window and the delay
+lines of stages 2 to 4, so that no selected macro is accessed in these spans.
+It raises test_mode for 128 cycles in the middle of each span of both ports,
+with one pulse across the joined spans of elements 2 and 3. Every BIST
+enable then falls and rises with idle cycles around it, as the wrappers'
+assertions require, and the run ends with no fail bit. A collar that issues
+in its upper half instead meets a pulse, so a wrapper's assertion fails, and
+the writes that the pulse withholds leave wrong words for the next element,
+which sets the macro's fail bit.
+
+The bench times the pulses from port events alone. The first March access of
+port A comes 13 clk edges after the request's Update-DR edge and the first of
+port B 5,132 edges later, when the data path is idle. The pulses keep at
+least 64 cycles from every access of the selected macros.
+
+The same run then holds test_mode from the idle span of element 0 to that of
+element 1 on port B. The first writes of ones on port B are withheld, the
+next element reads zeros, and fail bits 2 to 4 must be set with bit 0 clear.
+A full run of all 13 macros afterwards must pass, because the next request
+clears the held fail bits and the March rewrites every word.
+
+2.6 Fault bench
+---------------
+
+The fault bench is the testbench built with tb/sram_fault.sv. That file binds
+a fault module into each instance of the kit's functional SRAM cores,
+SRAM_1P_behavioral_bm_bist and SRAM_2P_behavioral_bm_bist, which carry the
+same names under the RTL and under both netlists. The plusargs of a run
+select one macro by its fail-bit index, one port, and one stuck bit. The
+module finds its macro from a fragment of its instance path that holds in
+every view (u_window_sram, gen_stage[N] or gen_pair[P].gen_bank[S]), and
+forces that bit for the whole run. A data-out fault forces one bit of the
+port's output (A_DOUT or B_DOUT). An address fault forces one bit of the
+core's address behind its BIST multiplexer (ADDR_MUX, A_ADDR_MUX or
+B_ADDR_MUX), so that two words alias on that port alone. A fault that no
+instance or more than one instance takes fails the run.
+
+The plusargs are +fault (data or address), +fault_macro (0 to 12),
++fault_port (a or b), +fault_bit and +fault_value (0 or 1). Run fault
+requests a March run of all 13 macros through the TAP and expects exactly
+the fail bit of the faulty macro at done and in the held status, then a run
+of the other 12 macros with no fail bit. Without +fault_macro it expects no
+fail bit. Table 5 lists the fault runs, which cover the four macro types and
+both ports of two of the two-port macros.
+
+Table 5. Fault runs.
+
+===========================  ====  ===================================  =========
+macro (fail bit)             port  fault                                fail bits
+===========================  ====  ===================================  =========
+none                         none  none                                 0000
+window (0)                   A     data-out bit 9 stuck at 1            0001
+window (0)                   A     address bit 7 stuck at 0             0001
+stage 1 delay line (1)       A     address bit 8 stuck at 1             0002
+stage 1 delay line (1)       B     data-out bit 31 stuck at 0           0002
+stage 3 delay line (3)       A     data-out bit 0 stuck at 1            0008
+stage 3 delay line (3)       B     address bit 2 stuck at 0             0008
+stage 3 delay line (3)       B     data-out bit 17 stuck at 1           0008
+cube bank 0 (5)              A     address bit 0 stuck at 1             0020
+cube bank 5 (10)             A     data-out bit 63 stuck at 0           0400
+===========================  ====  ===================================  =========
+
+The window is an RM_IHPSG13_1P_256x16_c2_bm_bist, the stage 1 delay line an
+RM_IHPSG13_2P_512x32_c2_bm_bist, the stage 3 delay line an
+RM_IHPSG13_2P_256x32_c2_bm_bist and the cube banks
+RM_IHPSG13_1P_512x64_c2_bm_bist. The fault bench stands apart from the
+testbench because the sign-off rules forbid a bench that reaches inside the
+design, and the sign-off configuration therefore runs it as an extra bench,
+which counts for coverage and mutants but not at a release.
+
+2.7 Surviving mutants
 ---------------------
 
 Six mutants of the sign-off draw escape the general checks of the runs.
-Table 5 gives the check that catches each, or the reason that no test at
+Table 6 gives the check that catches each, or the reason that no test at
 the ports can.
 
-Table 5. Mutants beyond the general checks.
+Table 6. Mutants beyond the general checks.
 
 ==================  ======================================  ==========================
 place               change                                  caught by
@@ -293,8 +385,8 @@ rx_dfe.sv:313       gate_idle stuck at 1 in the data        bist (f)
 sync_bit.sv:17      stage 2 of the request synchronizer     reset, rst_n pulse in
                     not reset                               test mode
 bin_selector.sv:33  bin_valid not reset                     none, no effect at a port
-bist_collar.sv:35   in_range inverted in the port B         none, fault-free macro
-                    collar of the stage 3 delay line
+bist_collar.sv:35   in_range inverted in the port B         collar, test-mode pulses
+                    collar of the stage 3 delay line        in the idle halves
 ==================  ======================================  ==========================
 
 **Stage 2 lower limit.** Stage 1 takes a real frame, so every value that
@@ -334,11 +426,14 @@ read changes.
 **Collar address range.** The inverted collar drives port B of the stage 3
 delay line in the upper half of the 512-address sweep instead of the lower
 half. Within each March element both halves reach the same 256 words in the
-same order, so a fault-free macro passes either way, keeps the same
-contents and takes the same time. A fault could show it, but the models have
-none, and test mode cannot inject one in mid-run (Section 2.4).
+same order, so the macro passes or fails alike either way, with the same
+contents and in the same time. A stuck bit does not tell them apart either,
+and the fault runs on that port pass on the mutant too. Only the timing of
+the accesses differs, which run collar tests (Section 2.5). Its pulses on
+port B meet the mutant's accesses and the wrapper's assertion fails. With
+assertions off, the writes that the pulses withhold set fail bit 3.
 
-2.6 Coverage
+2.8 Coverage
 ------------
 
 The runs together reach every counted line and branch of the RTL. The
@@ -351,25 +446,30 @@ subset of these. No input reaches the other codes.
 3 Running
 =========
 
-tb/run_bench.sh builds the bench with Verilator into build/bench/ with four
-threads, runs the nine runs from the top of the repository and prints each
-verdict. It exits with status 1 if any run fails. The build takes the kit's
-functional SRAM views (with FUNCTIONAL defined) and its standard cell
-library, whose clock gate sg13g2_slgcp_1 builds and simulates in Verilator 5
-and in the simulator as it is, so the bench needs no model of its own for it.
-The script compiles the C++ without optimization, because Verilator puts every
-run's code into one coroutine that takes minutes to optimize. The build then
-takes about half a minute and the runs about 25 s. The sign-off command
-compiles the design optimized, and its nine runs take about 4.5 s of
-processor time together, of which the bist run takes 0.8 s.
+tb/run_bench.sh builds the bench with Verilator into build/bench/ and the
+fault bench into build/bench/fault/, with four threads each, runs the ten
+runs and the ten fault runs of Table 5 from the top of the repository and
+prints each verdict. It exits with status 1 if any run fails. Each build
+takes the kit's functional SRAM views (with FUNCTIONAL defined) and its
+standard cell library, whose clock gate sg13g2_slgcp_1 builds and simulates
+in Verilator 5 and in the simulator as it is, so the bench needs no model of
+its own for it. The script compiles the C++ without optimization, because
+Verilator puts every run's code into one coroutine that takes minutes to
+optimize. Each build then takes under a minute, and the twenty runs take
+about 35 s. The sign-off command compiles the design optimized, and its ten
+runs take about 5 s of processor time together, of which the bist run takes
+about 0.8 s and the collar run 0.3 s.
 
 For the sign-off command the bench entry of design.json lists
 tb/tap_controller.sv and tb/rx_dfe_tb.sv with the data folder tests/cases.
 The command adds the kit's SRAM views through the [[macro]] entries of the
 sign-off configuration and makes the standard cells from their Liberty. The
-runs and their plusargs are those of Table 6.
+runs and their plusargs are those of Table 7. The sign-off configuration
+lists the fault bench as an extra bench, with tb/sram_fault.sv added to the
+same files and the plusargs of the fault runs, each +test=fault followed by
+the fault plusargs of one row of Table 5.
 
-Table 6. Runs and plusargs.
+Table 7. Runs and plusargs.
 
 ==========  ==================================================
 run         plusargs
@@ -382,6 +482,7 @@ flush       +test=flush
 saturate    +test=saturate
 cube        +test=cube
 bist        +test=bist
+collar      +test=collar
 reset       +test=reset +verilator+rand+reset+2
 ==========  ==================================================
 

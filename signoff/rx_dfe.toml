@@ -130,3 +130,25 @@ text   = [
   "8'd253:", "8'd254:", "8'd255:"
 ]
 reason = "the factor index is n (k1 + 2 k2) times 256 / N with n below N / 4 and k1 + 2 k2 at most 3, so stage 2 reads only the codes to 63, the even codes to 126 and the multiples of 3 to 189, and stages 4 and 6 read a subset of these. No input reaches the other 129 codes of the full table."
+
+# ----------------------------------------------------------------------
+# Fault bench
+# ----------------------------------------------------------------------
+
+# Stuck SRAM bits and address lines bound into the kit's SRAM models,
+# which the design's bench may not reach into.
+[[extra_bench]]
+top      = "rx_dfe_tb"
+files    = ["tb/tap_controller.sv", "tb/rx_dfe_tb.sv", "tb/sram_fault.sv"]
+plusargs = [
+  "+test=fault",
+  "+test=fault +fault=data +fault_macro=0 +fault_port=a +fault_bit=9 +fault_value=1",
+  "+test=fault +fault=address +fault_macro=0 +fault_port=a +fault_bit=7 +fault_value=0",
+  "+test=fault +fault=address +fault_macro=1 +fault_port=a +fault_bit=8 +fault_value=1",
+  "+test=fault +fault=data +fault_macro=1 +fault_port=b +fault_bit=31 +fault_value=0",
+  "+test=fault +fault=data +fault_macro=3 +fault_port=a +fault_bit=0 +fault_value=1",
+  "+test=fault +fault=address +fault_macro=3 +fault_port=b +fault_bit=2 +fault_value=0",
+  "+test=fault +fault=data +fault_macro=3 +fault_port=b +fault_bit=17 +fault_value=1",
+  "+test=fault +fault=address +fault_macro=5 +fault_port=a +fault_bit=0 +fault_value=1",
+  "+test=fault +fault=data +fault_macro=10 +fault_port=a +fault_bit=63 +fault_value=0",
+]

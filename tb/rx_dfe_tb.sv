@@ -2755,6 +2755,126 @@ module rx_dfe_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // BIST collars of the 256-word macros
+  // ----------------------------------------------------------------------
+
+  // window and the delay lines of stages 2 to 4
+  localparam logic [12:0] SHORT_MACROS   = 13'h001D;
+  localparam logic [12:0] SHORT_TWO_PORT = 13'h001C;
+
+  // clk edges from the request's update edge to the first access of port A, and from there
+  // to the first access of port B
+  localparam int MARCH_LEAD_CYCLES = 13;
+  localparam int PORT_B_CYCLES     = 5132;
+
+  // The collar of a 256-word macro issues nothing while the sweep is in its upper half. These
+  // are the middles of those spans in each March element, from the first access of a port.
+  localparam int IDLE_MIDDLES [5] = '{384, 1280, 2560, 3840, 4992};
+  localparam int PULSE_CYCLES     = 128;
+
+  task automatic wait_until_cycle(input longint target);
+    while (clk_cycle < target) wait_clocks(1);
+  endtask
+
+  // test_mode drops the BIST enables of every macro, which the wrappers allow only with no
+  // access on either side, so a collar that issues in its upper half trips their assertions
+  task automatic collar_idle_pulses(input longint first_access);
+    longint port_start;
+    for (int port = 0; port < 2; port++) begin
+      port_start = first_access + longint'(port * PORT_B_CYCLES);
+      foreach (IDLE_MIDDLES[index]) begin
+        wait_until_cycle(port_start + longint'(IDLE_MIDDLES[index] - PULSE_CYCLES / 2));
+        test_mode_level = 1'b1;
+        wait_clocks(PULSE_CYCLES);
+        test_mode_level = 1'b0;
+      end
+    end
+  endtask
+
+  // test_mode from the idle half of element 0 to that of element 1 on port B skips the
+  // first writes of ones there, so the next element reads zeros
+  task automatic collar_port_b_gap(input longint first_access);
+    longint port_start;
+    port_start = first_access + longint'(PORT_B_CYCLES);
+    wait_until_cycle(port_start + longint'(IDLE_MIDDLES[0]));
+    test_mode_level = 1'b1;
+    wait_until_cycle(port_start + longint'(IDLE_MIDDLES[1]));
+    test_mode_level = 1'b0;
+  endtask
+
+  task automatic test_collar();
+    longint request_cycle;
+
+    start_block();
+    bist_scan(1'b0, 13'd0);
+    expect_bist_status(1'b0, 1'b0, 1'b0, "TDR after reset");
+
+    // pulses in every idle half on both ports leave the run clean
+    bist_scan(1'b1, SHORT_MACROS);
+    request_cycle = tdr_update_cycle;
+    fork
+      bist_wait_done(SHORT_MACROS, request_cycle, 2 * MARCH_CYCLES, FULL_RUN_MAXIMUM, "run with test mode in the idle halves");
+      collar_idle_pulses(request_cycle + longint'(MARCH_LEAD_CYCLES));
+    join
+    bist_scan(1'b0, SHORT_MACROS);
+    bist_scan(1'b0, SHORT_MACROS);
+    expect_bist_status(1'b0, 1'b1, 1'b0, "TDR after the run with test mode in the idle halves");
+
+    // a gap on port B alone fails the three delay lines and not the window
+    bist_scan(1'b1, SHORT_MACROS);
+    request_cycle = tdr_update_cycle;
+    fork
+      bist_wait_done(SHORT_MACROS, request_cycle, 2 * MARCH_CYCLES, FULL_RUN_MAXIMUM, "run with a gap on port B", SHORT_TWO_PORT);
+      collar_port_b_gap(request_cycle + longint'(MARCH_LEAD_CYCLES));
+    join
+    bist_scan(1'b0, SHORT_MACROS);
+    bist_scan(1'b0, SHORT_MACROS);
+    expect_bist_status(1'b0, 1'b1, 1'b0, "TDR after the run with a gap on port B", SHORT_TWO_PORT);
+
+    // the next run of every macro is clean again
+    bist_scan(1'b1, ALL_MACROS);
+    bist_wait_done(ALL_MACROS, tdr_update_cycle, 2 * MARCH_CYCLES, FULL_RUN_MAXIMUM, "full run after the gap");
+    bist_scan(1'b0, ALL_MACROS);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // BIST with a faulty macro
+  // ----------------------------------------------------------------------
+
+  // The fault bench adds tb/sram_fault.sv, which sticks one data-out or address bit of the
+  // macro that +fault_macro names. Without +fault_macro the run expects every fail bit clear.
+  task automatic test_fault();
+    int          macro;
+    logic [12:0] expected_fail;
+    logic [12:0] others;
+
+    expected_fail = 13'd0;
+    if ($value$plusargs("fault_macro=%d", macro)) begin
+      if (macro < 0 || macro > 12) report_error($sformatf("+fault_macro=%0d names no macro", macro));
+      else expected_fail = 13'd1 << macro;
+    end
+    others = ALL_MACROS & ~expected_fail;
+
+    start_block();
+    bist_scan(1'b0, 13'd0);
+    expect_bist_status(1'b0, 1'b0, 1'b0, "TDR after reset");
+
+    // every macro, with the faulty one among them
+    bist_scan(1'b1, ALL_MACROS);
+    bist_wait_done(ALL_MACROS, tdr_update_cycle, 2 * MARCH_CYCLES, FULL_RUN_MAXIMUM, "run of every macro", expected_fail);
+    bist_scan(1'b0, ALL_MACROS);
+    bist_scan(1'b0, ALL_MACROS);
+    expect_bist_status(1'b0, 1'b1, 1'b0, "TDR after the run of every macro", expected_fail);
+
+    // the same run without the faulty macro is clean
+    bist_scan(1'b1, others);
+    bist_wait_done(others, tdr_update_cycle, MARCH_CYCLES, FULL_RUN_MAXIMUM, "run of the other macros");
+    bist_scan(1'b0, others);
+    bist_scan(1'b0, others);
+    expect_bist_status(1'b0, 1'b1, 1'b0, "TDR after the run of the other macros");
+  endtask
+
+  // ----------------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------------
 
@@ -2835,6 +2955,8 @@ module rx_dfe_tb;
       "saturate": begin watchdog_cycles = 400000;  test_saturate(); end
       "cube":     begin watchdog_cycles = 400000;  test_cube();     end
       "bist":     begin watchdog_cycles = 300000;  test_bist();     end
+      "collar":   begin watchdog_cycles = 100000;  test_collar();   end
+      "fault":    begin watchdog_cycles = 100000;  test_fault();    end
       "reset":    begin watchdog_cycles = 300000;  test_reset();    end
       default:    report_error({"no run is named ", test_name});
     endcase
