@@ -182,9 +182,13 @@ $(HANDOFF_DIR)/rx_dfe.gds: $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/rx_dfe.v: $(FINAL_DEF)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/rx_dfe.v $@
+# the final netlist, written again from the DEF with the antenna diodes
+$(HANDOFF_DIR)/rx_dfe.v: $(FINAL_DEF) $(PROJECT_DIR)/flow/handoff_netlist.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_LEFS="$(LEFS)" HANDOFF_DEF=$(FINAL_DEF) HANDOFF_NETLIST=$@ \
+	  openroad -no_init -no_splash -exit -threads 1 $(PROJECT_DIR)/flow/handoff_netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/netlist.log; exit 1; }
+	grep -c sg13g2_antennanp $@
 
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)

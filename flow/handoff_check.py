@@ -510,8 +510,15 @@ def check_timing(report, args, ports):
                                         "sign-off lists no endpoint whose worst path starts here")
                         elif sign is not None and mine is None:
                             report.problem(f"{mode} {corner} {group} {direction} {side}: no path read back, sign-off {show(sign)}")
-                        elif mine is not None and abs(mine - sign) > SLACK_TOLERANCE:
+                        elif mine is not None and mine > sign + SLACK_TOLERANCE:
                             report.problem(f"{mode} {corner} {group} {direction} {side}: {mine:+.4f} against sign-off's {sign:+.4f}")
+
+                        # Sign-off lists only each endpoint's worst path, so a
+                        # port's path to an endpoint that another start
+                        # dominates is missing from its figure.
+                        elif mine is not None and mine < sign - SLACK_TOLERANCE:
+                            report.warn(f"{mode} {corner} {group} {direction} {side}: read-back {mine:+.4f} below "
+                                        f"sign-off's {sign:+.4f}, whose list holds each endpoint's worst path only")
                 report.add(f"{group:<16} " + " ".join(f"{cell:<18}" for cell in cells))
 
     report.title("Table R. Reference pins, hand-off against sign-off")
@@ -592,19 +599,20 @@ def check_scan(report, args, ports):
 def check_netlist(report, args):
     report.title("Netlist")
     copy = os.path.join(args.views, "rx_dfe.v")
-    if not filecmp.cmp(copy, args.netlist, shallow=False):
-        report.problem(f"{copy} differs from {args.netlist}")
     text = open(args.def_file).read()
     components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
     masters = re.findall(r"^\s*- \S+ (\S+) ", components, re.M)
+    placed = [master for master in masters if not re.match(r"sg13g2_(fill|decap)_\d+$", master)]
     netlist = open(copy).read()
     instances = re.findall(r"^\s*(sg13g2_\w+|RM_\w+)\s", netlist, re.M)
-    diodes = sum(1 for master in masters if "antenna" in master)
-    report.add(f"instances: {len(instances)} in the netlist, {len(masters)} in the DEF, of which {diodes} antenna diodes")
+    diodes = sum(1 for master in placed if "antenna" in master)
     listed_diodes = sum(1 for master in instances if "antenna" in master)
-    if diodes != listed_diodes:
-        report.warn(f"the netlist leaves out {diodes - listed_diodes} of the DEF's {diodes} antenna diodes, "
-                    "so the parasitics name pins that the netlist lacks")
+    report.add(f"instances: {len(instances)} in the netlist, {len(placed)} in the DEF without fill, "
+               f"of which {listed_diodes} and {diodes} antenna diodes")
+    if sorted(instances) != sorted(placed):
+        report.problem(f"the netlist's {len(instances)} cells are not the DEF's {len(placed)} cells without fill")
+    if not filecmp.cmp(args.netlist, copy, shallow=False):
+        report.add(f"the flow's netlist {args.netlist} differs, as it leaves out the antenna diodes")
 
 
 def collect_warnings(report, args):
