@@ -363,7 +363,13 @@ RM_IHPSG13_2P_256x32_c2_bm_bist and the cube banks
 RM_IHPSG13_1P_512x64_c2_bm_bist. The fault bench stands apart from the
 testbench because the sign-off rules forbid a bench that reaches inside the
 design, and the sign-off configuration therefore runs it as an extra bench,
-which counts for coverage and mutants but not at a release.
+which counts for coverage and mutants but not at a release. The sign-off
+command's gate-level runs take the design's bench only, so the project's
+own check make own-bist-faults (scripts/signoff_bist_faults.py) runs the
+ten fault runs of the sign-off configuration on the final netlist in the
+simulator, with the kit's cell and SRAM models, as part of make signoff.
+Its bad input holds the window collar's fail register at its reset value,
+and the two window runs then fail.
 
 2.7 Surviving mutants
 ---------------------

@@ -53,7 +53,7 @@ POWER_LIBS = $(TYPICAL_LIBS)
 # ----------------------------------------------------------------------
 
 OWN_CHECK_TARGETS = own-ir-taps own-current-density own-clock-trunk own-clock-slew own-topmetal2 \
-                    own-utilization own-scan-shift own-reset-x
+                    own-utilization own-scan-shift own-reset-x own-bist-faults
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECK_TARGETS)
 
@@ -130,6 +130,11 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 own-reset-x:
 	python3 $(SCRIPTS_DIR)/signoff_reset_x.py --netlist $(RESET_NETLIST) $(addprefix --model ,$(CELL_MODELS)) \
 	  --simulator "$(SIM_RUN)" --work $(OWN_CHECKS_DIR)/reset_x
+
+# the fault bench of the sign-off configuration on the final netlist
+own-bist-faults:
+	python3 $(SCRIPTS_DIR)/signoff_bist_faults.py --netlist $(FINAL_NETLIST) --config $(SIGNOFF_CONFIG) \
+	  $(addprefix --model ,$(CELL_MODELS)) --simulator "$(SIM_RUN)" --work $(OWN_CHECKS_DIR)/bist_faults
 
 # ----------------------------------------------------------------------
 # Failures on bad inputs
@@ -215,4 +220,10 @@ own-checks-faults:
 	! python3 $(SCRIPTS_DIR)/signoff_reset_x.py --netlist $(FAULTS_DIR)/read_end.v $(addprefix --model ,$(CELL_MODELS)) \
 	  --simulator "$(SIM_RUN)" --work $(FAULTS_DIR)/read_end_x > $(FAULTS_DIR)/read_end_x.log
 	grep -F "FAULT: scan_out[0] is x" $(FAULTS_DIR)/read_end_x.log
+
+# the window collar's fail register stuck at its reset value
+	python3 $(CASES_DIR)/bist_fault_bad/make_bad_netlist.py $(FINAL_NETLIST) $(FAULTS_DIR)/bist.v
+	! python3 $(SCRIPTS_DIR)/signoff_bist_faults.py --netlist $(FAULTS_DIR)/bist.v --config $(SIGNOFF_CONFIG) \
+	  $(addprefix --model ,$(CELL_MODELS)) --simulator "$(SIM_RUN)" --work $(FAULTS_DIR)/bist_faults > $(FAULTS_DIR)/bist_faults.log
+	grep -F "FAULT: run2 ended" $(FAULTS_DIR)/bist_faults.log
 	@echo "own-checks-faults: every check failed on its bad input"
