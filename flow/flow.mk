@@ -179,10 +179,13 @@ $(FINAL_DEF): $(ROUTE_DB)
 final: $(FINAL_DEF)
 
 # The flow's KLayout merge streams the DEF with the cells' and macros'
-# own layouts.
-$(FINAL_GDS): $(FINAL_DEF)
+# own layouts, and fill.mk adds the metal and active fill.
+MERGED_GDS = $(LAYOUT_RESULTS)/6_final.gds
+
+$(MERGED_GDS): $(FINAL_DEF)
 	$(LAYOUT_FLOW) do-gds
-	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
+
+include $(PROJECT_DIR)/flow/fill.mk
 
 gds: $(FINAL_GDS)
 

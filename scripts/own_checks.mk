@@ -53,7 +53,7 @@ POWER_LIBS = $(TYPICAL_LIBS)
 # ----------------------------------------------------------------------
 
 OWN_CHECK_TARGETS = own-ir-taps own-current-density own-clock-trunk own-clock-slew own-topmetal2 \
-                    own-utilization own-scan-shift own-reset-x own-bist-faults
+                    own-utilization own-scan-shift own-reset-x own-bist-faults own-density
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECK_TARGETS)
 
@@ -135,6 +135,11 @@ own-reset-x:
 own-bist-faults:
 	python3 $(SCRIPTS_DIR)/signoff_bist_faults.py --netlist $(FINAL_NETLIST) --config $(SIGNOFF_CONFIG) \
 	  $(addprefix --model ,$(CELL_MODELS)) --simulator "$(SIM_RUN)" --work $(OWN_CHECKS_DIR)/bist_faults
+
+# The kit's density deck, run by sign-off on the filled GDS, with the
+# chip's global TopMetal2 minimum set apart.
+own-density:
+	python3 $(SCRIPTS_DIR)/signoff_density.py --report $(SIGNOFF_OUT)/drc/density.lyrdb --log $(SIGNOFF_OUT)/drc/density.log
 
 # ----------------------------------------------------------------------
 # Failures on bad inputs
@@ -226,4 +231,10 @@ own-checks-faults:
 	! python3 $(SCRIPTS_DIR)/signoff_bist_faults.py --netlist $(FAULTS_DIR)/bist.v --config $(SIGNOFF_CONFIG) \
 	  $(addprefix --model ,$(CELL_MODELS)) --simulator "$(SIM_RUN)" --work $(FAULTS_DIR)/bist_faults > $(FAULTS_DIR)/bist_faults.log
 	grep -F "FAULT: run2 ended" $(FAULTS_DIR)/bist_faults.log
+
+# a Metal1 slit marker besides the chip's TopMetal2 minimum
+	python3 $(CASES_DIR)/density_bad/make_bad_report.py $(SIGNOFF_OUT)/drc/density.lyrdb $(FAULTS_DIR)/density.lyrdb
+	! python3 $(SCRIPTS_DIR)/signoff_density.py --report $(FAULTS_DIR)/density.lyrdb --log $(SIGNOFF_OUT)/drc/density.log \
+	  > $(FAULTS_DIR)/density.log
+	grep -F "FAULT: Slt.i_M1" $(FAULTS_DIR)/density.log
 	@echo "own-checks-faults: every check failed on its bad input"

@@ -47,6 +47,20 @@ sources.VDD = [["TopMetal1", 306.36, 4.81], ["TopMetal1", 928.92, 4.81], ["TopMe
 sources.VSS = [["TopMetal1", 336.36, 1574.82], ["TopMetal1", 958.92, 1574.82], ["TopMetal1", 1581.48, 1574.82],
                ["TopMetal1", 2204.04, 1574.82], ["TopMetal1", 2826.60, 1574.82]]
 
+# Signals stop at Metal5 and the grid at TopMetal1. TopMetal2 belongs to
+# the chip.
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# ----------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------
+
+# The GDS carries the metal and active fill of flow/fill.mk.
+[decks]
+density = true
+
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
