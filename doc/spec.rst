@@ -546,6 +546,12 @@ TopMetal1 has 0.021 ohm a square.
   1.0%, under the 1.6% limit at the workload. Wider straps would cost
   Metal2 to Metal4 tracks under their via stacks for little drop.
 
+The GDS carries Activ, GatPoly, Metal1 to Metal5 and TopMetal1 fill,
+drawn by the kit's filler on tiles of about 400 um with fill of the
+flow's own where the filler's grid leaves a layer under its minimum (rx_dfe
+Runs, fill_01). The block draws no TopMetal2 fill, so the kit's global
+TopMetal2 minimum is met only over the chip.
+
 The grid's first run (rx_dfe Runs, grid_01) measured 0.959% (VDD) and
 0.664% (VSS), and a worst current of 0.24 of the derated limit on the
 TopMetal1 bars. The figures at each tap are given in the rx_dfe

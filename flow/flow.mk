@@ -191,10 +191,13 @@ gds: $(FINAL_GDS)
 
 layout: $(FINAL_GDS)
 
+# the record's picture and the README's smaller one
 route-picture: $(FINAL_DEF)
-	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(RUNS_DIR)/routed.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl > $(REPORT_DIR)/route_picture.log 2>&1 \
-	  || { tail -n 20 $(REPORT_DIR)/route_picture.log; exit 1; }
+	for picture in routed:700 rx_dfe_small:640; do \
+	  PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(RUNS_DIR)/$${picture%:*}.png PICTURE_WIDTH=$${picture#*:} \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl \
+	    > $(REPORT_DIR)/route_picture.log 2>&1 || { tail -n 20 $(REPORT_DIR)/route_picture.log; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------
 # Sign-off
