@@ -15,7 +15,7 @@ TopMetal1. TopMetal2 is left to the chip, and the block draws nothing on it.
 The supply is 1.2 V, and the block is timed at the corners slow_1p08V_125C,
 typ_1p20V_25C and fast_1p32V_m40C. The function of every port is given in
 the rx_dfe Interface Specification. The figures in these notes are those
-of the signed-off layout route_03 unless stated.
+of the release layout route_04 (rx_dfe Runs) unless stated.
 
 2 Pins
 ======
@@ -277,32 +277,22 @@ at 1.25 times the sustained load, which is 1.6% at the workload's power,
 and the current density in every grid segment and via at 1.25 times the
 workload current stays under half of the technology LEF's DC limit.
 
-Table 9 lists the taps. Its figures come from the signed-off run's power
-and IR analysis (``make own-checks``) and are not yet entered, because the
-grid is being changed. The current density of a TopVia2 array is given for the largest array that
-a 10 x 8 um tap pin holds, 5 x 4 cuts (0.9 um cuts at 1.96 um pitch, 9.74
-x 7.78 um with their enclosure), whose derated limit is 100 mA.
+Table 9 lists the taps with the figures of the release layout (rx_dfe
+Runs, route_04) from the project's own IR script. The current is the
+tap's share of the net's 73.7 mA at the workload's power of 88.4 mW, and
+at 1.25 times. The drop is the worst static drop of the cells that the
+tap feeds. The landing ratio is the worst current density in the
+TopMetal1 bar or strap that carries the tap's current away, at 1.25 times
+the workload, against half of the technology LEF's DC limit (7.5 mA/um).
+The TopVia2 figures are for the largest array that a 10 x 8 um tap pin
+holds, 5 x 4 cuts (0.9 um cuts at 1.96 um pitch, 9.74 x 7.78 um with their
+enclosure), at 1.25 times the workload, against half the DC limit of a
+cut (5 mA). The power run is at the typical corner, so the currents are
+estimates for the other corners.
 
-Table 9. Supply taps (placeholder, to be filled from the signed-off run).
+Table 9. Supply taps.
 
-=====  ===  ======  ======  ==========  ==========  ========  =================  ==================
-net    tap  x (um)  y (um)  I workload  I x 1.25    IR drop   J landing          J TopVia2 4 x 4
-                            (mA)        (mA)        (mV)      (share of derated  (share of derated
-=====  ===  ======  ======  ==========  ==========  ========  =================  ==================
-VDD    1    TBD     TBD     TBD         TBD         TBD       TBD                TBD
-VDD    2    TBD     TBD     TBD         TBD         TBD       TBD                TBD
-VDD    3    TBD     TBD     TBD         TBD         TBD       TBD                TBD
-VDD    4    TBD     TBD     TBD         TBD         TBD       TBD                TBD
-VDD    5    TBD     TBD     TBD         TBD         TBD       TBD                TBD
-VSS    1    TBD     TBD     TBD         TBD         TBD       TBD                TBD
-VSS    2    TBD     TBD     TBD         TBD         TBD       TBD                TBD
-VSS    3    TBD     TBD     TBD         TBD         TBD       TBD                TBD
-VSS    4    TBD     TBD     TBD         TBD         TBD       TBD                TBD
-VSS    5    TBD     TBD     TBD         TBD         TBD       TBD                TBD
-=====  ===  ======  ======  ==========  ==========  ========  =================  ==================
-
-The workload power of route_03 was 88.4 mW (73.7 mA at 1.2 V). It is an
-estimate, because the power run uses the typical corner.
+.. include:: tap_table.rst
 
 9 What the chip provides
 ========================
@@ -319,9 +309,11 @@ The chip must provide the following over and around the block.
   out.
 - Room at the north, south and west edges for the wires to the pins. The
   east edge has no pins.
-- Metal fill for the block's area before the chip's density check. The
-  block's GDS holds no fill yet, and the density rules have not been run
-  on it.
+- TopMetal2 fill over the block, together with the chip's TopMetal2
+  straps, to meet the kit's global TopMetal2 minimum (TM2.c, 25%). The
+  block's GDS carries Activ, GatPoly, Metal1 to Metal5 and TopMetal1 fill
+  and meets every other density rule of the kit's deck, but draws no
+  TopMetal2.
 
 10 Hand-off views
 =================
@@ -336,7 +328,7 @@ The views are written from the final layout into build/rx_dfe/handoff by
 Table 10. Hand-off views.
 
 ===========================  =========================================  ==========================================
-file                         made by                                    read back on route_03
+file                         made by                                    read back on route_04
 ===========================  =========================================  ==========================================
 rx_dfe.gds                   copy of the final GDS                      equal to the signed-off file, one top
                                                                         cell rx_dfe, extent equal to the die,
@@ -351,9 +343,10 @@ rx_dfe_shift_<corner>.lib    a corner and mode, then raised to the      (shift, 
 rx_dfe_<corner>.spef         extract_parasitics with the kit's nominal  read with the netlist, slacks as
                              rules, scaled for slow and fast            sign-off's (Section 10.4)
 rx_dfe_<mode>.sdc            write_sdc after the project constraints    stands alone, port slacks within 2 ps
-                             of each mode, slow corner                  of sign-off's in every mode and corner
-rx_dfe.v                     copy of the final netlist                  equal to the signed-off file, scan
-                                                                        inserted, without the 20 antenna diodes
+                             of each mode, slow corner                  of sign-off's where sign-off lists the
+                                                                        port's path
+rx_dfe.v                     the final DEF written again as a netlist   every cell of the DEF but the fill, the
+                             without its fill cells                     antenna diodes included, scan inserted
 rx_dfe_scan.txt              flow/handoff_scan.py, chains traced        9 chains hold all 9,511 scan flops
                              through the final netlist
 ===========================  =========================================  ==========================================
@@ -413,11 +406,15 @@ mode and corner, and its port slacks are compared with those of sign-off's
 timing run, moved to the same reference pin. The report is
 build/rx_dfe/handoff_work/check/handoff_check.rpt.
 
-On route_03 the read-back found no problem. Its warnings are these.
+On route_04 the read-back found no problem. Its warnings are these.
 
-- The netlist leaves out the 20 antenna diodes of the layout, so the timer
-  warns that the SPEF names their pins. The chip's LVS must take the
-  diodes from the GDS.
+- Sign-off's timing run lists only the worst path of each endpoint. A
+  port's path into an endpoint whose worst path starts elsewhere is
+  missing there, so the read-back may find a port slack below sign-off's
+  figure for that port. It does so for the cube_req hold slacks (+0.610
+  against +0.643 ns at the slow corner), through cube_req_valid into
+  u_cube.u_cube_reader.owned[0], whose worst hold path starts at
+  cube_rd_ready. A read-back slack above sign-off's would be a problem.
 - The tck outputs read up to 30 ps more slack through the models than in
   the netlist (Section 10.2).
 - Sign-off's timing run lists no endpoint whose worst hold path starts at

@@ -442,51 +442,53 @@ west end of the south band.
 The plan placed buffers along the ribs as well as the spine and padded
 only the leaves near the root. In the layout each rib is a set of single
 wires, the padding stands at the columns, and the target follows the
-latest tap instead of a set value. The longest rib wire, 865 um to a north
+latest tap instead of a set value. The longest rib wire, 901 um to a north
 tap, needs no buffer on the double rule. At the slow corner a rib wire
-adds at most 52 ps, its far end sees a slew of at most 152 ps, and no
-register clock pin sees more than 83 ps. The constraints set no clock-path
+adds at most 56 ps, its far end sees a slew of at most 153 ps, and no
+register clock pin sees more than 76 ps. The constraints set no clock-path
 slew limit, and the limit at a tap input is the buffer's Liberty limit of
 2.507 ns. The average current of a rib wire is at most 11% of the limit in
 Section 10. Padding at the columns keeps every port register at the north
-and south edges within 0.075 ns of the mean arrival of all registers,
+and south edges within 0.078 ns of the mean arrival of all registers,
 against sign-off's port skew of 500 ps.
 
-Table 8 gives the insertion delay of route_03, measured by
+Table 8 gives the insertion delay of route_04, measured by
 ``make clock-report`` on the final layout with extracted parasitics in the
 func mode. The registers of a rib are those under all taps of its column.
 Times are rising-edge arrivals at the clock pins in ns, midway between
 early and late. The end slew is the worst slew at the input of a tap of
 the rib, in ps.
 
-Table 8. Clock insertion delay and rib end slew, route_03.
+Table 8. Clock insertion delay and rib end slew, route_04.
 
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 rib or group          registers  slow   slow   slow   fast   fast   fast   end    end
                                  mean   min    max    mean   min    max    slew   slew
                                                                            slow   fast
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
-channel 0             314        1.870  1.852  1.902  0.812  0.799  0.826  69     31
-channel 1             2,690      1.832  1.717  1.881  0.804  0.752  0.838  145    78
-channel 2             1,534      1.840  1.782  1.909  0.818  0.786  0.852  152    85
-channel 3             1,466      1.847  1.799  1.954  0.825  0.799  0.870  73     34
-channel 4             1,266      1.860  1.795  1.894  0.825  0.794  0.849  135    64
-channel 5             1,376      1.806  1.761  1.886  0.808  0.771  0.844  136    65
-east                  812        1.856  1.750  1.898  0.838  0.780  0.859  96     45
-all registers of clk  9,458      1.839  1.717  1.954  0.816  0.752  0.870  \-     \-
-north port registers  244        1.842  1.764  1.889  0.815  0.768  0.851  \-     \-
-south port registers  16         1.796  1.782  1.837  0.781  0.775  0.795  \-     \-
-tck                   53         0.823  0.806  0.829  0.341  0.334  0.347  \-     \-
+channel 0             314        1.930  1.920  1.966  0.835  0.827  0.852  74     34
+channel 1             2,685      1.866  1.753  1.921  0.806  0.748  0.849  131    85
+channel 2             1,537      1.857  1.820  1.924  0.819  0.784  0.843  153    81
+channel 3             1,467      1.897  1.794  1.942  0.840  0.781  0.862  74     36
+channel 4             1,266      1.812  1.772  1.856  0.789  0.759  0.814  145    71
+channel 5             1,377      1.844  1.806  1.883  0.816  0.795  0.832  146    76
+east                  811        1.814  1.743  1.842  0.808  0.763  0.826  96     45
+west                  1          1.866  1.866  1.866  0.815  0.815  0.815  65     30
+all registers of clk  9,458      1.857  1.743  1.966  0.814  0.748  0.862  \-     \-
+north port registers  244        1.856  1.779  1.923  0.814  0.765  0.849  \-     \-
+south port registers  16         1.816  1.789  1.894  0.778  0.765  0.813  \-     \-
+tck                   53         0.799  0.793  0.802  0.345  0.333  0.353  \-     \-
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 
-The skew over all registers of clk is 0.237 ns at the slow corner and
-0.118 ns at the fast corner. The channel wires are 252 to 264 um long, the
-SRAM wires 406 to 458 um, the south-band wires 329 to 513 um and the north
-wires 852 to 865 um. In route_03 no register of clk lies at the west end
-of the south band. That column and the north taps of channels 0 and 3 were
-removed, and the SRAM tap is the far end of those two ribs. The SRAM clock
-pins arrive 0.33 to 0.44 ns ahead of the registers' mean at the slow
-corner and 0.14 to 0.20 ns ahead at the fast corner.
+The skew over all registers of clk is 0.223 ns at the slow corner and
+0.114 ns at the fast corner. The channel wires are 243 to 263 um long, the
+SRAM wires 407 to 453 um, the south-band wires 325 to 518 um and the north
+wires 852 to 901 um. In route_04 one register of clk lies at the west end
+of the south band, on a column and tap of its own. The north taps of
+channels 0 and 3 reach no register and were removed, so the SRAM tap is
+the far end of those two ribs. The SRAM clock pins arrive 0.33 to 0.42 ns
+ahead of the registers' mean at the slow corner and 0.13 to 0.19 ns ahead
+at the fast corner.
 
 9.2 Power grid
 --------------

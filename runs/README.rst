@@ -22,6 +22,8 @@ route_02   2bf73ec  whole sign-off         0          0         -0.004     0    
 route_03   fa50150  whole sign-off         0          0         +0.066     0         0      4.848
 pdn_trial  c5f4900  power and ir, 4 grids  \-         \-        \-         0         \-     4.848
 grid_01    8afa385  power and ir           0          0         +0.093     0         \-     4.848
+fill_01    3fcb937  drc and lvs, filled    \-         \-        \-         \-        TM2.c  4.848
+route_04   dc860d3  whole sign-off         0          0         +0.069     0         2      4.848
 =========  =======  =====================  =========  ========  =========  ========  =====  ===========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -48,8 +50,17 @@ The runs stand for these states of the project:
   scratch build and given the power and ir checks and the
   current-density script. Its hold figure is the global route's.
 
-routed.png is the final layout of route_03, and signoff_excerpt.txt holds
-the summary lines of its sign-off report.
+- fill_01: the merged GDS of route_03 filled by the fill step of commit
+  3fcb937 in scratch builds, and given sign-off's drc with the density
+  rules and its lvs.
+- route_04: commit dc860d3 from a clean checkout, synthesis to the filled
+  GDS, the whole sign-off run and the project's own scripts, the release
+  layout.
+
+routed.png and rx_dfe_small.png are the final layout of route_04
+(make route-picture). signoff_excerpt.txt holds the summary lines of
+route_04's sign-off report and own_checks_excerpt.txt those of its own
+scripts.
 
 The RTL was frozen at commit 7ffc255 after route_03: its layout passed the
 whole sign-off run with coverage and mutants in CI.

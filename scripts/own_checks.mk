@@ -55,7 +55,7 @@ POWER_LIBS = $(TYPICAL_LIBS)
 OWN_CHECK_TARGETS = own-ir-taps own-current-density own-clock-trunk own-clock-slew own-topmetal2 \
                     own-utilization own-scan-shift own-reset-x own-bist-faults own-density
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECK_TARGETS)
+.PHONY: own-checks own-checks-faults tap-table $(OWN_CHECK_TARGETS)
 
 # every check runs, and any that fails fails the target
 own-checks:
@@ -130,6 +130,13 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 own-reset-x:
 	python3 $(SCRIPTS_DIR)/signoff_reset_x.py --netlist $(RESET_NETLIST) $(addprefix --model ,$(CELL_MODELS)) \
 	  --simulator "$(SIM_RUN)" --work $(OWN_CHECKS_DIR)/reset_x
+
+# the integration notes' table of the taps, from own-ir-taps' output
+TAP_RUN ?= route_04
+
+tap-table:
+	python3 $(SCRIPTS_DIR)/tap_table.py --taps $(OWN_CHECKS_DIR)/ir_taps.csv --run $(TAP_RUN) \
+	  --out $(PROJECT_DIR)/doc/tap_table.rst
 
 # the fault bench of the sign-off configuration on the final netlist
 own-bist-faults:

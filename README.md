@@ -18,32 +18,45 @@ the interface specification (doc/interface.rst), the plan review
 verification plan (doc/verification.rst) and the integration notes
 (doc/integration.rst). The layout runs are recorded in runs/.
 
-## Targets and results
+## Release 1.0
 
-The whole sign-off run gives SIGNOFF PASS, but the block is **not signed
-off**: the project's own current-density check still fails (see Status).
-The table gives each target with its measured figure and the run that
-produced it. route_03 is the layout of the RTL at commit 7ffc255 built by
-the flow of commit fa50150, with the whole sign-off run recorded in
-runs/signoff.csv.
+Release 1.0 of rx_dfe is the layout route_04: the RTL frozen at commit
+7ffc255 built by the flow of commit dc860d3 from a clean checkout with
+`make signoff` (runs/route_04.rst). Its whole sign-off run gives
+**SIGNOFF FAIL** on two items of the drc check, and the block is **not
+signed off**. One is a same-net Metal2 notch that the router left at one
+SRAM pin pair (M2.b); commit cda1771 adds a scripted patch for it after the
+detailed route, and that layout has not been through sign-off. The other
+is the kit's global TopMetal2 density minimum (TM2.c), which a block that
+leaves TopMetal2 to the chip cannot meet; it stands in signoff/pending as
+a row whose reason starts with "tool:", and the project's own density
+script stands in for it. All ten of the project's own sign-off scripts
+pass. The release run (`signoff run --release`) was not run, since both
+items stand open.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clk at slow, 1.08 V, 125 C | 8.333 ns (120 MHz) | setup slack +0.926 ns, every mode and corner | route_03, sign-off |
-| hold | 50 ps uncertainty | hold slack +0.066 ns (fast corner) | route_03, sign-off |
-| tck | 50 ns, asynchronous | met in every mode and corner | route_03, sign-off |
-| scan shift | 33.333 ns on clk | setup +1.697 ns, hold +0.078 ns | route_03, sign-off |
-| modes | func, shift, memory BIST | all three at slow, typical and fast: 60 of 60 slack items | route_03, sign-off |
-| port budgets | north 3.3 ns, south 4.2 ns, test ports 25 ns | sdc and constrained checks pass; port skew 0.075 ns (limit 0.5) | route_03, sign-off |
-| utilization | 53% | 53.0% at the floorplan, 55.7% routed | route_03, own check |
-| static IR drop | 1.6% at the workload (2% at 1.25 x) | 1.243% (VSS), 0.966% (VDD); figures at each of the five taps per rail from make own-checks | route_03, sign-off and own check |
-| supply current density | under 50% of the LEF DC limit at 1.25 x | **fails**: Metal1 rails 2.23 x (VSS) and 2.02 x (VDD) the derated limit, VSS TopVia1 1.32 x | route_03, own check |
-| clock trunk current | under the same derated limit | worst 0.174 of it (east spine) | route_03, own check |
-| TopMetal2 | left to the chip | no shape drawn | route_03, own check |
-| throughput | 512 bins a chirp every 2,048 cycles | chirp_cycles 2048, chirp_bins 512 | bench workload |
-| size | about 32,000 cells | 40,952 synthesized (CHANNELS = 4) | route_03, sign-off |
-| BIST on the final netlist | passes | bench bist passes on the final netlist (gatesim) | route_03, sign-off |
-| verification | 90% lines and branches; mutant bars | 100% and 100%; 28 of 30 and 18 of 20 mutants | route_03, sign-off |
+The table gives each target with its measured figure from route_04.
+
+| target | specification | measured (route_04) |
+|---|---|---|
+| clk at slow, 1.08 V, 125 C | 8.333 ns (120 MHz) | setup slack +0.958 ns, every mode and corner |
+| hold | 50 ps uncertainty | hold slack +0.069 ns (fast corner) |
+| tck | 50 ns, asynchronous | met in every mode and corner |
+| scan shift | 33.333 ns on clk | setup +2.048 ns, hold +0.070 ns |
+| modes | func, shift, memory BIST | all three at slow, typical and fast: 60 of 60 slack items |
+| port budgets | north 3.3 ns, south 4.2 ns, test ports 25 ns | sdc and constrained checks pass; port skew 0.088 ns (limit 0.5) |
+| utilization | 53% | 53.0% at the floorplan, 55.8% routed |
+| static IR drop | 1.6% at the workload (2% at 1.25 x) | 0.967% (VDD), 0.662% (VSS); at each tap in the integration notes |
+| supply current density | under 50% of the LEF DC limit at 1.25 x | worst 0.78 of it (VSS Metal1 rail); TopMetal1 bars 0.24, macro bars 0.33 |
+| clock trunk current | under the same derated limit | worst 0.199 of it (trunk) |
+| clock slew | the Liberty limits | met at every pin of the tree, every corner and mode |
+| TopMetal2 | left to the chip | no shape drawn |
+| DRC, LVS, antenna | clean | DRC: M2.b (1 marker) and TM2.c (above); LVS and antenna clean |
+| metal density | the kit's rules | met on every layer but TopMetal2 (Activ 35.3%, Metal1 to Metal5 35.4 to 42.8%, TopMetal1 30.8%) |
+| throughput | 512 bins a chirp every 2,048 cycles | chirp_cycles 2048, chirp_bins 512 |
+| size | about 32,000 cells | 40,952 synthesized (CHANNELS = 4) |
+| outline | die at most 4.951 mm2 | 3,132.96 x 1,580.04 um, 4.950 mm2 |
+| BIST | passes, and finds faults | bench bist on RTL and both netlists; 10 fault runs on the RTL and the final netlist |
+| verification | 90% lines and branches; mutant bars | 100% and 100%; 28 of 30 and 19 of 20 mutants |
 
 Power on the sustained workload is 88.4 mW at the typical corner.
 CHANNELS is 4: the plan's count rule would choose 2 (35,842 cells against
@@ -52,37 +65,37 @@ required 512 (design specification, Section 11).
 
 ## Status
 
-The RTL is frozen at commit 7ffc255, the RTL of the signed-off layout;
-from there on an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL is frozen at commit 7ffc255; from there on an RTL change needs a
+reason from a report, a review or a failing test. No RTL change was made
+after it.
 
-Closed: the specification and its review, the reference model and cases,
-the complete RTL at full size, the self-checking testbench (nine runs;
-100% of lines and branches with one reasoned exclusion; the four surviving
-mutants are argued in the verification plan), constraints for the three
-modes, synthesis, floorplan, pins, power grid, scan, clock tree, routing,
-GDS, the whole sign-off run (SIGNOFF PASS) and seven of the eight own
-sign-off scripts.
+Closed: the specification and its review (R1 to R15, N1 to N4 and the
+grid's G1 to G4), the reference model and cases, the complete RTL at full
+size, the self-checking testbench (ten runs, and a fault bench of ten BIST
+fault runs; 100% of lines and branches with one reasoned exclusion; the
+surviving mutants are argued in the verification plan), constraints for
+the three modes, synthesis, floorplan, pins, the TopMetal1 comb grid with
+five taps per net, scan with every chain ending on a reset control
+register, clock tree, routing, metal and active fill, GDS, the hand-off
+views and their read-back, and the project's own sign-off scripts
+(current density, IR at each tap, clock trunk, clock slew, TopMetal2,
+utilization, scan shift, reset from X and BIST fault runs on the final
+netlist, density).
 
-Open, each with its figure in signoff/pending or below:
+Open:
 
-- Grid current density (signoff/pending). With five feed points per net,
-  the TopMetal1 straps between them are fed sideways through the macros'
-  Metal4 bars, the Metal5 straps and the Metal1 rails, which overloads the
-  rails near the feed points. Four grid changes were tried
-  (runs/pdn_trial.rst); denser Metal5 straps cleared VDD but not VSS.
-- The hand-off views (`make handoff`: GDS, abstract LEF, Liberty model and
-  SPEF per corner, SDC, netlist) carry no arcs for scan_en, test_mode,
-  scan_in and scan_tck_in, because every sign-off mode holds or
-  false-paths them; a test-mode model is not made.
-- Scan chains 5 and 6 end on cube bank read registers, which take SRAM
-  data, so scan_out[6:5] is unknown in functional mode after reset on the
-  stitched netlist. The reset-from-X script judges the synthesized netlist,
-  where scan_out is tied low.
-- The designed clock structure is built in part: the ribs are single
-  wires on the double-width rule without buffers along them, and the
-  padding buffers stand at the columns in the south band (runs/route_03.rst).
-- Metal density rules are not run and no metal fill is drawn.
+- M2.b in the drc check (signoff/pending): one same-net notch of 0.17 um
+  at a pin pair of the stage 3 delay line's SRAM. flow/route_eco.tcl
+  patches it; the patched layout has not been through sign-off.
+- TM2.c in the drc check (signoff/pending, a tool row). The kit's global
+  TopMetal2 minimum is met over the chip by its straps and fill. The
+  block's own density script passes.
+- The fill lies in the GDS only, so the sign-off and hand-off parasitics
+  do not see it; its capacitance was estimated, not extracted
+  (runs/route_04.rst, Section 5).
+- The timing models' tck outputs (tdr_tdo, scan_tck_out) read up to 30 ps
+  more slack than the netlist, because a model has one delay table for
+  setup and hold (runs/handoff_01.rst).
 
 ## Building and testing
 
@@ -93,12 +106,14 @@ The test command, which CI runs from .ci/run, is
 It runs the model's self-test, the sign-off command's lock, design, bench,
 coverage and mutant checks, synthesis, the layout flow through placement
 with its checks in every mode, equivalence of the placed netlist with the
-RTL, the early sign-off and the floorplan and scan check, in about eight
-minutes. `make signoff` rebuilds the block from synthesis to GDS, runs the
-whole sign-off and then the project's own scripts (`make own-checks`,
-whose bad-input tests are `make own-checks-faults`), and `make handoff`
-writes the views for chip integration. Other targets: `make bench`, `make cases`, `make synth-sizes`, `make place-picture` and
-`make route-picture`.
+RTL, the early sign-off and the floorplan, scan and tap check, in about
+eight minutes. `make signoff` rebuilds the block from synthesis to the
+filled GDS, runs the whole sign-off and then the project's own scripts
+(`make own-checks`, whose bad-input tests are `make own-checks-faults`),
+`make handoff` writes the views for chip integration, which `make
+handoff-check` reads back, and `make clock-report` measures the clock
+structure. Other targets: `make bench`, `make cases`, `make synth-sizes`,
+`make place-picture` and `make route-picture`.
 
 The project needs the installed sign-off command (`signoff`), OpenROAD,
 OpenROAD-flow-scripts, Verilator, KLayout, the IHP SG13G2 kit and the
