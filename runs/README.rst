@@ -24,6 +24,7 @@ pdn_trial  c5f4900  power and ir, 4 grids  \-         \-        \-         0    
 grid_01    8afa385  power and ir           0          0         +0.093     0         \-     4.848
 fill_01    3fcb937  drc and lvs, filled    \-         \-        \-         \-        TM2.c  4.848
 route_04   dc860d3  whole sign-off         0          0         +0.069     0         2      4.848
+handoff_02 dc860d3  hand-off read-back     \-         \-        \-         \-        \-     4.848
 =========  =======  =====================  =========  ========  =========  ========  =====  ===========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -56,6 +57,8 @@ The runs stand for these states of the project:
 - route_04: commit dc860d3 from a clean checkout, synthesis to the filled
   GDS, the whole sign-off run and the project's own scripts, the release
   layout.
+- handoff_02: the hand-off views of route_04 written and read back in the
+  same build.
 
 routed.png and rx_dfe_small.png are the final layout of route_04
 (make route-picture). signoff_excerpt.txt holds the summary lines of

@@ -95,7 +95,7 @@ Open:
   (runs/route_04.rst, Section 5).
 - The timing models' tck outputs (tdr_tdo, scan_tck_out) read up to 30 ps
   more slack than the netlist, because a model has one delay table for
-  setup and hold (runs/handoff_01.rst).
+  setup and hold (runs/handoff_02.rst).
 
 ## Building and testing
 
