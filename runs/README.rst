@@ -13,19 +13,19 @@ core area.
 
 Table 1. Runs.
 
-=========  =======  =====================  =========  ========  =========  ========  =====  ===========
-run        commit   stage reached          WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (mm2)
-=========  =======  =====================  =========  ========  =========  ========  =====  ===========
-place_01   cd8d17f  detailed placement     0          0         \-         \-        \-     4.847
-route_01   2bf73ec  global route           0          0         +0.100     114 to 0  \-     4.847
-route_02   2bf73ec  whole sign-off         0          0         -0.004     0         2      4.847
-route_03   fa50150  whole sign-off         0          0         +0.066     0         0      4.848
-pdn_trial  c5f4900  power and ir, 4 grids  \-         \-        \-         0         \-     4.848
-grid_01    8afa385  power and ir           0          0         +0.093     0         \-     4.848
-fill_01    3fcb937  drc and lvs, filled    \-         \-        \-         \-        TM2.c  4.848
-route_04   dc860d3  whole sign-off         0          0         +0.069     0         2      4.848
-handoff_02 dc860d3  hand-off read-back     \-         \-        \-         \-        \-     4.848
-=========  =======  =====================  =========  ========  =========  ========  =====  ===========
+==========  =======  =====================  ========  ========  =========  ========  =====  ==========
+run         commit   stage reached          WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area (mm2)
+==========  =======  =====================  ========  ========  =========  ========  =====  ==========
+place_01    cd8d17f  detailed placement     0         0         \-         \-        \-     4.847
+route_01    2bf73ec  global route           0         0         +0.100     114 to 0  \-     4.847
+route_02    2bf73ec  whole sign-off         0         0         -0.004     0         2      4.847
+route_03    fa50150  whole sign-off         0         0         +0.066     0         0      4.848
+pdn_trial   c5f4900  power and ir, 4 grids  \-        \-        \-         0         \-     4.848
+grid_01     8afa385  power and ir           0         0         +0.093     0         \-     4.848
+fill_01     3fcb937  drc and lvs, filled    \-        \-        \-         \-        TM2.c  4.848
+route_04    dc860d3  whole sign-off         0         0         +0.069     0         2      4.848
+handoff_02  dc860d3  hand-off read-back     \-        \-        \-         \-        \-     4.848
+==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
 hold are the sign-off run's, over every mode and corner, and DRC counts
