@@ -102,12 +102,17 @@ G4     low       The proposal's macro row height was wrong:   Band extents and s
 
 Every bench run named in Table 1 passes on the RTL and, in the sign-off
 run's gate-level simulation, on the synthesized and final netlists. For
-R10 to R15 the layout runs give these results (rx_dfe Runs, route_03):
-the placement density map shows the FFT arithmetic under the FFT row (R10);
-the global route ends with no overflow and the floorplan check passes
-(R11); port skew is 0.075 ns against the 0.5 ns limit (R12); every rib's
-insertion delay lies between 1.778 and 1.847 ns at the slow corner (R13);
-the sign-off macros, grid and ir checks pass, with a drop of 1.243% (R14,
-R15). Per-tap IR figures come from the project's own script; its
-current-density companion still fails on the Metal1 rails, an item of the
-grid that no finding of the review foresaw.
+R10 to R15 and G1 to G4 the layout runs give these results (rx_dfe Runs,
+route_04, and grid_01 for G4): the placement density map shows the FFT
+arithmetic under the FFT row (R10); the global route ends with no overflow
+and the floorplan check passes (R11); port skew is 0.088 ns against the
+0.5 ns limit (R12); every rib's mean insertion delay lies between 1.812
+and 1.930 ns at the slow corner (R13); the sign-off macros, grid and ir
+checks pass, with drops of 0.967% (VDD) and 0.662% (VSS) (R14, R15, G1).
+The grid step joins all 83 VDD and 82 VSS straps to their bars and the
+supply check finds every pin on a whole net (G2). The global route has the
+routing resource of the straight-strap grid, with no overflow (G3). The
+grid's first run measured 0.959% and 0.664% with the placed macros' band
+extents (G4). The project's current-density script finds the worst
+conductor at 0.78 of its derated limit, where route_03's rails reached
+2.23 before the change that cases G1 to G4 review.
