@@ -264,8 +264,9 @@ functional and BIST enables of every SRAM low. scan_en high shifts the
 chains and opens every clock gate. rst_n and trst_n are held high while
 the chains shift. The chains shift at up to 30 MHz on clk and 20 MHz on
 tck, with 25 ns outside the block for every scan input and output. In
-functional mode the scan outputs carry the state of the last flop of each
-chain and must be ignored.
+functional mode each scan output carries the state of the last flop of its
+chain, a reset control register, so it is known from reset but carries no
+function.
 
 8 Power
 =======
