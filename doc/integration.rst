@@ -15,7 +15,9 @@ TopMetal1. TopMetal2 is left to the chip, and the block draws nothing on it.
 The supply is 1.2 V, and the block is timed at the corners slow_1p08V_125C,
 typ_1p20V_25C and fast_1p32V_m40C. The function of every port is given in
 the rx_dfe Interface Specification. The figures in these notes are those
-of the release layout route_04 (rx_dfe Runs) unless stated.
+of route_04 (rx_dfe Runs) unless stated. The release layout, route_05,
+adds one Metal2 patch after the detailed route and repeats route_04's
+sign-off figures.
 
 2 Pins
 ======
@@ -278,18 +280,17 @@ at 1.25 times the sustained load, which is 1.6% at the workload's power,
 and the current density in every grid segment and via at 1.25 times the
 workload current stays under half of the technology LEF's DC limit.
 
-Table 9 lists the taps with the figures of the release layout (rx_dfe
-Runs, route_04) from the project's own IR script. The current is the
-tap's share of the net's 73.7 mA at the workload's power of 88.4 mW, and
-at 1.25 times. The drop is the worst static drop of the cells that the
-tap feeds. The landing ratio is the worst current density in the
-TopMetal1 bar or strap that carries the tap's current away, at 1.25 times
-the workload, against half of the technology LEF's DC limit (7.5 mA/um).
-The TopVia2 figures are for the largest array that a 10 x 8 um tap pin
-holds, 5 x 4 cuts (0.9 um cuts at 1.96 um pitch, 9.74 x 7.78 um with their
-enclosure), at 1.25 times the workload, against half the DC limit of a
-cut (5 mA). The power run is at the typical corner, so the currents are
-estimates for the other corners.
+Table 9 lists the taps with the figures of route_04 (rx_dfe Runs) from the
+project's own IR script. The current is the tap's share of the net's 73.7
+mA at the workload's power of 88.4 mW, and at 1.25 times. The drop is the
+worst static drop of the cells that the tap feeds. The landing ratio is
+the worst current density in the TopMetal1 bar or strap that carries the
+tap's current away, at 1.25 times the workload, against half of the
+technology LEF's DC limit (7.5 mA/um). The TopVia2 figures are for the
+largest array that a 10 x 8 um tap pin holds, 5 x 4 cuts (0.9 um cuts at
+1.96 um pitch, 9.74 x 7.78 um with their enclosure), at 1.25 times the
+workload, against half the DC limit of a cut (5 mA). The power run is at
+the typical corner, so the currents are estimates for the other corners.
 
 Table 9. Supply taps.
 

@@ -25,6 +25,7 @@ grid_01     8afa385  power and ir           0         0         +0.093     0    
 fill_01     3fcb937  drc and lvs, filled    \-        \-        \-         \-        TM2.c  4.848
 route_04    dc860d3  whole sign-off         0         0         +0.069     0         2      4.848
 handoff_02  dc860d3  hand-off read-back     \-        \-        \-         \-        \-     4.848
+route_05    cda1771  whole sign-off         0         0         +0.069     0         1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -59,11 +60,14 @@ The runs stand for these states of the project:
   layout.
 - handoff_02: the hand-off views of route_04 written and read back in the
   same build.
+- route_05: commit cda1771, route_04 with one Metal2 patch after the
+  detailed route, from a clean checkout through the whole sign-off run and
+  the project's own scripts, the release layout.
 
 routed.png and rx_dfe_small.png are the final layout of route_04
-(make route-picture). signoff_excerpt.txt holds the summary lines of
-route_04's sign-off report and own_checks_excerpt.txt those of its own
-scripts.
+(make route-picture), which route_05 repeats but for one Metal2 patch.
+signoff_excerpt.txt holds the summary lines of route_05's sign-off report
+and own_checks_excerpt.txt those of its own scripts.
 
 The RTL was frozen at commit 7ffc255 after route_03: its layout passed the
 whole sign-off run with coverage and mutants in CI.

@@ -95,7 +95,8 @@ upper pin. The router's own checker does not flag notches within a net,
 and route_03 routed this corner otherwise. A scripted stage after the
 detailed route (flow/route_eco.tcl) draws one Metal2 patch over the stub,
 the router's patch and the notch, and stops if the patch touches no pin of
-its net (commit cda1771).
+its net (commit cda1771). runs/route_05.rst records the sign-off of that
+layout, in which the marker is gone.
 
 4 Left open
 ===========

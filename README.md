@@ -20,23 +20,21 @@ verification plan (doc/verification.rst) and the integration notes
 
 ## Release 1.0
 
-Release 1.0 of rx_dfe is the layout route_04: the RTL frozen at commit
-7ffc255 built by the flow of commit dc860d3 from a clean checkout with
-`make signoff` (runs/route_04.rst). Its whole sign-off run gives
-**SIGNOFF FAIL** on two items of the drc check, and the block is **not
-signed off**. One is a same-net Metal2 notch that the router left at one
-SRAM pin pair (M2.b); commit cda1771 adds a scripted patch for it after the
-detailed route, and that layout has not been through sign-off. The other
-is the kit's global TopMetal2 density minimum (TM2.c), which a block that
-leaves TopMetal2 to the chip cannot meet; it stands in signoff/pending as
-a row whose reason starts with "tool:", and the project's own density
-script stands in for it. All ten of the project's own sign-off scripts
-pass. The release run (`signoff run --release`) was not run, since both
-items stand open.
+Release 1.0 of rx_dfe is the layout route_05: the RTL frozen at commit
+7ffc255 built by the flow of commit cda1771 from a clean checkout with
+`make signoff` (runs/route_05.rst). Its whole sign-off run gives
+**SIGNOFF OPEN**: 28 checks pass, and the one item that fails is in the
+drc check, the kit's global TopMetal2 density minimum (TM2.c), which a
+block that leaves TopMetal2 to the chip cannot meet. It stands in
+signoff/pending as a row whose reason starts with "tool:", and the
+project's own density script stands in for it. Only SIGNOFF PASS counts as
+signed off, so the block is **not signed off** while that row stands. All
+ten of the project's own sign-off scripts pass. The release run (`signoff
+run --release`) was not run; it fails on any open item, and TM2.c is one.
 
-The table gives each target with its measured figure from route_04.
+The table gives each target with its measured figure from route_05.
 
-| target | specification | measured (route_04) |
+| target | specification | measured (route_05) |
 |---|---|---|
 | clk at slow, 1.08 V, 125 C | 8.333 ns (120 MHz) | setup slack +0.958 ns, every mode and corner |
 | hold | 50 ps uncertainty | hold slack +0.069 ns (fast corner) |
@@ -50,7 +48,7 @@ The table gives each target with its measured figure from route_04.
 | clock trunk current | under the same derated limit | worst 0.199 of it (trunk) |
 | clock slew | the Liberty limits | met at every pin of the tree, every corner and mode |
 | TopMetal2 | left to the chip | no shape drawn |
-| DRC, LVS, antenna | clean | DRC: M2.b (1 marker) and TM2.c (above); LVS and antenna clean |
+| DRC, LVS, antenna | clean | DRC clean but TM2.c (above); LVS and antenna clean |
 | metal density | the kit's rules | met on every layer but TopMetal2 (Activ 35.3%, Metal1 to Metal5 35.4 to 42.8%, TopMetal1 30.8%) |
 | throughput | 512 bins a chirp every 2,048 cycles | chirp_cycles 2048, chirp_bins 512 |
 | size | about 32,000 cells | 40,952 synthesized (CHANNELS = 4) |
@@ -84,15 +82,17 @@ netlist, density).
 
 Open:
 
-- M2.b in the drc check (signoff/pending): one same-net notch of 0.17 um
-  at a pin pair of the stage 3 delay line's SRAM. flow/route_eco.tcl
-  patches it; the patched layout has not been through sign-off.
 - TM2.c in the drc check (signoff/pending, a tool row). The kit's global
   TopMetal2 minimum is met over the chip by its straps and fill. The
   block's own density script passes.
 - The fill lies in the GDS only, so the sign-off and hand-off parasitics
   do not see it; its capacitance was estimated, not extracted
-  (runs/route_04.rst, Section 5).
+  (runs/route_04.rst, Section 5, which holds for route_05).
+- The hand-off views were written and read back on route_04, which lacks
+  route_05's one Metal2 patch (runs/handoff_02.rst); `make handoff` was
+  not run on route_05. The tap, clock and hand-off figures of the
+  integration notes are route_04's, which equal route_05's where both
+  were measured.
 - The timing models' tck outputs (tdr_tdo, scan_tck_out) read up to 30 ps
   more slack than the netlist, because a model has one delay table for
   setup and hold (runs/handoff_02.rst).
