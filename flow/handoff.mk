@@ -218,3 +218,67 @@ handoff-check: $(CHECK_TABLES)
 	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_DIR)/rx_dfe.v --pins $(PIN_FILE) \
 	  --signoff $(SIGNOFF_OUT)/timing --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	  --model-modes $(MODEL_MODES) --out $(CHECK_REPORT)
+
+# ----------------------------------------------------------------------
+# Fill and timing
+# ----------------------------------------------------------------------
+
+# The fill lies in the GDS only, and extraction does not see it. The
+# hand-off netlist is timed again with every capacitance of its
+# parasitics raised: by 1.11, the plate estimate of the fill's share,
+# and by 1.25, which leaves room for the fringe terms.
+FILL_CAP_SCALES = 1.11 1.25
+FILL_MODES      = func shift
+FILL_CORNERS    = slow_1p08V_125C fast_1p32V_m40C
+FILL_DIR        = $(HANDOFF_WORK)/fill
+FILL_REPORT     = $(FILL_DIR)/fill_margin.rpt
+FILL_TABLES     = $(foreach scale,$(FILL_CAP_SCALES),$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
+                    $(FILL_DIR)/ports_$(scale)_$(mode)_$(corner).tsv)))
+
+.PHONY: fill-margin fill-margin-fault
+.SECONDARY: $(foreach scale,$(FILL_CAP_SCALES),$(foreach corner,$(FILL_CORNERS),$(FILL_DIR)/$(scale)_$(corner).spef))
+
+# $(call fill_spef,SCALE,CORNER): the capacitance unit raised
+define fill_spef
+$(FILL_DIR)/$(1)_$(2).spef: $(HANDOFF_DIR)/rx_dfe_$(2).spef $(PROJECT_DIR)/flow/fill_margin.py
+	mkdir -p $(FILL_DIR)
+	python3 $(PROJECT_DIR)/flow/fill_margin.py scale --spef $$< --factor $(1) --out $$@
+endef
+
+# $(call fill_ports,SCALE,MODE,CORNER): the netlist timed with it
+define fill_ports
+$(FILL_DIR)/ports_$(1)_$(2)_$(3).tsv: $(FILL_DIR)/$(1)_$(3).spef $(HANDOFF_VIEWS) $(SLACK_SCRIPTS)
+	CHECK_LIBS="$(call corner_libs,$(3))" \
+	CHECK_NETLIST=$(HANDOFF_DIR)/rx_dfe.v \
+	CHECK_SPEF=$$< \
+	CHECK_SDC=$(HANDOFF_DIR)/rx_dfe_$(2).sdc \
+	CHECK_OUT=$$@.part \
+	  $(HANDOFF_STA) $(PROJECT_DIR)/flow/handoff_timing.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -n 30 $$(basename $$@).log; exit 1; }
+	mv $$@.part $$@
+endef
+
+$(foreach scale,$(FILL_CAP_SCALES),$(foreach corner,$(FILL_CORNERS),$(eval $(call fill_spef,$(scale),$(corner)))))
+$(foreach scale,$(FILL_CAP_SCALES),$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
+  $(eval $(call fill_ports,$(scale),$(mode),$(corner))))))
+
+fill-margin: $(FILL_TABLES) $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(CHECK_DIR)/ports_$(mode)_$(corner).tsv))
+	python3 $(PROJECT_DIR)/flow/fill_margin.py compare --check $(CHECK_DIR) --fill $(FILL_DIR) --scales $(FILL_CAP_SCALES) \
+	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_REPORT)
+
+# bad inputs: a raised table without its worst hold slack, one with a
+# negative slack and a SPEF without its capacitance unit must each fail
+fill-margin-fault: $(FILL_TABLES)
+	rm -rf $(FILL_DIR)/fault && mkdir -p $(FILL_DIR)/fault
+	cp $(FILL_TABLES) $(FILL_DIR)/fault/
+	sed -i '/^worst\thold/d' $(FILL_DIR)/fault/ports_$(lastword $(FILL_CAP_SCALES))_func_$(lastword $(FILL_CORNERS)).tsv
+	! python3 $(PROJECT_DIR)/flow/fill_margin.py compare --check $(CHECK_DIR) --fill $(FILL_DIR)/fault --scales $(FILL_CAP_SCALES) \
+	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/missing.rpt
+	cp $(FILL_TABLES) $(FILL_DIR)/fault/
+	sed -i 's/^worst\tsetup\t.*/worst\tsetup\t-0.0010/' $(FILL_DIR)/fault/ports_$(firstword $(FILL_CAP_SCALES))_shift_$(firstword $(FILL_CORNERS)).tsv
+	! python3 $(PROJECT_DIR)/flow/fill_margin.py compare --check $(CHECK_DIR) --fill $(FILL_DIR)/fault --scales $(FILL_CAP_SCALES) \
+	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/negative.rpt
+	head -n 20 $(HANDOFF_DIR)/rx_dfe_$(firstword $(FILL_CORNERS)).spef | grep -v '^\*C_UNIT' > $(FILL_DIR)/fault/no_unit.spef
+	! python3 $(PROJECT_DIR)/flow/fill_margin.py scale --spef $(FILL_DIR)/fault/no_unit.spef --factor 1.11 \
+	  --out $(FILL_DIR)/fault/no_unit_raised.spef
+	@echo "fill-margin-fault: the three bad inputs failed as required"
