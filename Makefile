@@ -35,6 +35,7 @@ include flow/flow.mk
 include scripts/own_checks.mk
 include flow/clock_structure.mk
 include flow/handoff.mk
+include flow/antenna.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
