@@ -15,9 +15,10 @@ TopMetal1. TopMetal2 is left to the chip, and the block draws nothing on it.
 The supply is 1.2 V, and the block is timed at the corners slow_1p08V_125C,
 typ_1p20V_25C and fast_1p32V_m40C. The function of every port is given in
 the rx_dfe Interface Specification. The figures in these notes are those
-of route_04 (rx_dfe Runs) unless stated. The release layout, route_05,
-adds one Metal2 patch after the detailed route and repeats route_04's
-sign-off figures.
+of route_06 (rx_dfe Runs, release_1_0), the layout of release 1.0, built
+from a clean checkout of commit 0b94a37, unless stated. Its views were
+written and read back in the same build by the make targets of commit
+c755b9e.
 
 2 Pins
 ======
@@ -280,7 +281,7 @@ at 1.25 times the sustained load, which is 1.6% at the workload's power,
 and the current density in every grid segment and via at 1.25 times the
 workload current stays under half of the technology LEF's DC limit.
 
-Table 9 lists the taps with the figures of route_04 (rx_dfe Runs) from the
+Table 9 lists the taps with the figures of route_06 (rx_dfe Runs) from the
 project's own IR script. The current is the tap's share of the net's 73.7
 mA at the workload's power of 88.4 mW, and at 1.25 times. The drop is the
 worst static drop of the cells that the tap feeds. The landing ratio is
@@ -330,7 +331,7 @@ The views are written from the final layout into build/rx_dfe/handoff by
 Table 10. Hand-off views.
 
 ===========================  =========================================  ==========================================
-file                         made by                                    read back on route_04
+file                         made by                                    read back on route_06
 ===========================  =========================================  ==========================================
 rx_dfe.gds                   copy of the final GDS                      equal to the signed-off file, one top
                                                                         cell rx_dfe, extent equal to the die,
@@ -377,8 +378,13 @@ under a wrapper in OpenROAD. At every input the raised model then reads the
 netlist's slack. An output has one delay table for setup and hold, which
 cannot hold both the late and the early path, and the tck outputs tdr_tdo
 and scan_tck_out read up to 30 ps more slack through the model than in
-the netlist. The derates are thus contained in the models, and the chip
-should not derate the block's arcs again.
+the netlist. The models' output arcs take the middle of the two, so neither
+setup nor hold reads more than half the spread (about 28 ps at the slow
+corner) too much. A model that gave each tck output two parallel arcs, a
+late one for setup and an early one for hold, was tried on route_04's
+views. OpenROAD then read the late arc for hold as well, 56 ps too much,
+so it was not kept. The derates are thus contained in the models, and the
+chip should not derate the block's arcs again.
 
 The func model has arcs on every port but the clocks and scan_in,
 scan_tck_in, scan_en and test_mode, which func holds or false-paths. The
@@ -408,7 +414,7 @@ mode and corner, and its port slacks are compared with those of sign-off's
 timing run, moved to the same reference pin. The report is
 build/rx_dfe/handoff_work/check/handoff_check.rpt.
 
-On route_04 the read-back found no problem. Its warnings are these.
+On route_06 the read-back found no problem. Its 33 warnings are these.
 
 - Sign-off's timing run lists only the worst path of each endpoint. A
   port's path into an endpoint whose worst path starts elsewhere is
@@ -425,3 +431,34 @@ On route_04 the read-back found no problem. Its warnings are these.
 The read-back does not check the LEF against the GDS beyond the outline,
 the antenna areas in the LEF, the model arcs of scan_en, test_mode and the
 resets, or the capture state of scan.
+
+10.5 Fill and parasitics
+------------------------
+
+The fill lies in the GDS alone. The SPEF is extracted from the DEF, which
+holds no fill, so neither the SPEF nor sign-off's timing sees it. A
+parallel-plate estimate puts the fill's capacitance at 11% of the wire
+capacitance (rx_dfe Runs, route_04, Section 5). ``make fill-margin`` times
+the hand-off netlist again with every capacitance of the SPEF raised by
+1.11 and by 1.25, which leaves room for the fringe terms that the estimate
+leaves out. Table 11 gives the worst slacks of route_06. The worst setup
+path at 1.25 times is an FFT delay-line write register of stage 2. These
+figures are estimates: no path was timed with the fill extracted.
+
+Table 11. Worst slack with the wire capacitance raised (ns), route_06.
+
+=====  ===============  =====  =======  =======  =======
+mode   corner           side   SPEF     x 1.11   x 1.25
+=====  ===============  =====  =======  =======  =======
+func   slow_1p08V_125C  setup  +0.958   +0.806   +0.573
+func   slow_1p08V_125C  hold   +0.149   +0.162   +0.179
+func   fast_1p32V_m40C  setup  +3.340   +3.314   +3.281
+func   fast_1p32V_m40C  hold   +0.069   +0.070   +0.070
+shift  slow_1p08V_125C  setup  +2.048   +1.834   +1.565
+shift  slow_1p08V_125C  hold   +0.266   +0.274   +0.284
+shift  fast_1p32V_m40C  setup  +5.917   +5.851   +5.767
+shift  fast_1p32V_m40C  hold   +0.070   +0.070   +0.070
+=====  ===============  =====  =======  =======  =======
+
+The chip's TopMetal2 straps and fill over the block add to the
+capacitance of the block's Metal5 wires. They were not included.

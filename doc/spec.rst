@@ -452,14 +452,15 @@ Section 10. Padding at the columns keeps every port register at the north
 and south edges within 0.078 ns of the mean arrival of all registers,
 against sign-off's port skew of 500 ps.
 
-Table 8 gives the insertion delay of route_04, measured by
-``make clock-report`` on the final layout with extracted parasitics in the
-func mode. The registers of a rib are those under all taps of its column.
+Table 8 gives the insertion delay of route_06, the release layout,
+measured by ``make clock-report`` on the final layout with extracted
+parasitics in the func mode. route_04 gave the same figures. The
+registers of a rib are those under all taps of its column.
 Times are rising-edge arrivals at the clock pins in ns, midway between
 early and late. The end slew is the worst slew at the input of a tap of
 the rib, in ps.
 
-Table 8. Clock insertion delay and rib end slew, route_04.
+Table 8. Clock insertion delay and rib end slew, route_06.
 
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 rib or group          registers  slow   slow   slow   fast   fast   fast   end    end
@@ -483,7 +484,7 @@ tck                   53         0.799  0.793  0.802  0.345  0.333  0.353  \-   
 The skew over all registers of clk is 0.223 ns at the slow corner and
 0.114 ns at the fast corner. The channel wires are 243 to 263 um long, the
 SRAM wires 407 to 453 um, the south-band wires 325 to 518 um and the north
-wires 852 to 901 um. In route_04 one register of clk lies at the west end
+wires 852 to 901 um. In route_06 one register of clk lies at the west end
 of the south band, on a column and tap of its own. The north taps of
 channels 0 and 3 reach no register and were removed, so the SRAM tap is
 the far end of those two ribs. The SRAM clock pins arrive 0.33 to 0.42 ns
@@ -552,7 +553,12 @@ The GDS carries Activ, GatPoly, Metal1 to Metal5 and TopMetal1 fill,
 drawn by the kit's filler on tiles of about 400 um with fill of the
 flow's own where the filler's grid leaves a layer under its minimum (rx_dfe
 Runs, fill_01). The block draws no TopMetal2 fill, so the kit's global
-TopMetal2 minimum is met only over the chip.
+TopMetal2 minimum is met only over the chip. Extraction reads the DEF,
+which holds no fill, so the timing does not see it. A plate estimate puts
+the fill's capacitance at 11% of the wires'. Timed with every capacitance
+raised by 1.25, the release layout keeps +0.573 ns of setup slack at the
+slow corner, and its fast-corner hold slack moves by under 1 ps
+(``make fill-margin``; rx_dfe Runs, release_1_0).
 
 The grid's first run (rx_dfe Runs, grid_01) measured 0.959% (VDD) and
 0.664% (VSS), and a worst current of 0.24 of the derated limit on the

@@ -26,6 +26,8 @@ fill_01     3fcb937  drc and lvs, filled    \-        \-        \-         \-   
 route_04    dc860d3  whole sign-off         0         0         +0.069     0         2      4.848
 handoff_02  dc860d3  hand-off read-back     \-        \-        \-         \-        \-     4.848
 route_05    cda1771  whole sign-off         0         0         +0.069     0         1      4.848
+route_06    0b94a37  whole sign-off         0         0         +0.069     0         1      4.848
+handoff_03  c755b9e  hand-off read-back     \-        \-        \-         \-        \-     4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -64,10 +66,18 @@ The runs stand for these states of the project:
   detailed route, from a clean checkout through the whole sign-off run and
   the project's own scripts, the release layout.
 
-routed.png and rx_dfe_small.png are the final layout of route_04
-(make route-picture), which route_05 repeats but for one Metal2 patch.
-signoff_excerpt.txt holds the summary lines of route_05's sign-off report
-and own_checks_excerpt.txt those of its own scripts.
+- route_06: commit 0b94a37 from a clean checkout through the whole
+  sign-off run and the project's own scripts, the layout of release 1.0;
+  its final DEF equals route_05's. Its record is release_1_0.rst.
+- handoff_03: the hand-off views of route_06, written and read back in the
+  same build by the targets of commit c755b9e, with the fill margin, the
+  clock report and the release run (release_1_0.rst).
+
+routed.png and rx_dfe_small.png are the final layout of route_06
+(make route-picture). signoff_excerpt.txt holds the summary lines of
+route_06's sign-off report, own_checks_excerpt.txt those of its own
+scripts and release_excerpt.txt those of its release run. signoff.csv holds route_06's figures, written by a sign-off run
+with --record.
 
 The RTL was frozen at commit 7ffc255 after route_03: its layout passed the
 whole sign-off run with coverage and mutants in CI.

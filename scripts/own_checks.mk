@@ -132,7 +132,7 @@ own-reset-x:
 	  --simulator "$(SIM_RUN)" --work $(OWN_CHECKS_DIR)/reset_x
 
 # the integration notes' table of the taps, from own-ir-taps' output
-TAP_RUN ?= route_04
+TAP_RUN ?= route_06
 
 tap-table:
 	python3 $(SCRIPTS_DIR)/tap_table.py --taps $(OWN_CHECKS_DIR)/ir_taps.csv --run $(TAP_RUN) \

@@ -20,21 +20,25 @@ verification plan (doc/verification.rst) and the integration notes
 
 ## Release 1.0
 
-Release 1.0 of rx_dfe is the layout route_05: the RTL frozen at commit
-7ffc255 built by the flow of commit cda1771 from a clean checkout with
-`make signoff` (runs/route_05.rst). Its whole sign-off run gives
-**SIGNOFF OPEN**: 28 checks pass, and the one item that fails is in the
-drc check, the kit's global TopMetal2 density minimum (TM2.c), which a
-block that leaves TopMetal2 to the chip cannot meet. It stands in
-signoff/pending as a row whose reason starts with "tool:", and the
-project's own density script stands in for it. Only SIGNOFF PASS counts as
-signed off, so the block is **not signed off** while that row stands. All
-ten of the project's own sign-off scripts pass. The release run (`signoff
-run --release`) was not run; it fails on any open item, and TM2.c is one.
+Release 1.0 of rx_dfe is the layout route_06: commit 0b94a37 (the RTL
+frozen at commit 7ffc255 and the flow of route_05) built from a clean
+checkout by `make signoff`, with its hand-off views written by `make
+handoff` and read back by `make handoff-check` in the same build at commit
+c755b9e, which adds only the fill-margin step (runs/release_1_0.rst). Its
+whole sign-off run gives **SIGNOFF OPEN**: 28 checks pass, and the one
+item that fails is in the drc check, the kit's global TopMetal2 density
+minimum (TM2.c), which a block that leaves TopMetal2 to the chip cannot
+meet. It stands in signoff/pending as a row whose reason starts with
+"tool:", and the project's own density script stands in for it. Only
+SIGNOFF PASS counts as signed off, so the block is **not signed off**
+while that row stands. All ten of the project's own sign-off scripts pass.
+The release run (`signoff run --release`) was run on the same build and
+gives **SIGNOFF FAIL** on that one item alone, since the release bars fail
+every open item; every other check passes at the release bars.
 
-The table gives each target with its measured figure from route_05.
+The table gives each target with its measured figure from route_06.
 
-| target | specification | measured (route_05) |
+| target | specification | measured (route_06) |
 |---|---|---|
 | clk at slow, 1.08 V, 125 C | 8.333 ns (120 MHz) | setup slack +0.958 ns, every mode and corner |
 | hold | 50 ps uncertainty | hold slack +0.069 ns (fast corner) |
@@ -48,12 +52,13 @@ The table gives each target with its measured figure from route_05.
 | clock trunk current | under the same derated limit | worst 0.199 of it (trunk) |
 | clock slew | the Liberty limits | met at every pin of the tree, every corner and mode |
 | TopMetal2 | left to the chip | no shape drawn |
-| DRC, LVS, antenna | clean | DRC clean but TM2.c (above); LVS and antenna clean |
+| DRC, LVS, antenna | clean | DRC clean but TM2.c (above); LVS and antenna clean; the kit's antenna deck without its diode allowance finds no marker (`make antenna-strict`) |
 | metal density | the kit's rules | met on every layer but TopMetal2 (Activ 35.3%, Metal1 to Metal5 35.4 to 42.8%, TopMetal1 30.8%) |
 | throughput | 512 bins a chirp every 2,048 cycles | chirp_cycles 2048, chirp_bins 512 |
 | size | about 32,000 cells | 40,952 synthesized (CHANNELS = 4) |
 | outline | die at most 4.951 mm2 | 3,132.96 x 1,580.04 um, 4.950 mm2 |
 | BIST | passes, and finds faults | bench bist on RTL and both netlists; 10 fault runs on the RTL and the final netlist |
+| hand-off views | GDS, LEF, Liberty, SPEF, SDC, netlist, scan | 16 views; read back with 0 problems and 33 warnings |
 | verification | 90% lines and branches; mutant bars | 100% and 100%; 28 of 30 and 19 of 20 mutants |
 
 Power on the sustained workload is 88.4 mW at the typical corner.
@@ -86,16 +91,16 @@ Open:
   TopMetal2 minimum is met over the chip by its straps and fill. The
   block's own density script passes.
 - The fill lies in the GDS only, so the sign-off and hand-off parasitics
-  do not see it; its capacitance was estimated, not extracted
-  (runs/route_04.rst, Section 5, which holds for route_05).
-- The hand-off views were written and read back on route_04, which lacks
-  route_05's one Metal2 patch (runs/handoff_02.rst); `make handoff` was
-  not run on route_05. The tap, clock and hand-off figures of the
-  integration notes are route_04's, which equal route_05's where both
-  were measured.
-- The timing models' tck outputs (tdr_tdo, scan_tck_out) read up to 30 ps
-  more slack than the netlist, because a model has one delay table for
-  setup and hold (runs/handoff_02.rst).
+  do not see it; its capacitance was estimated, not extracted. With every
+  capacitance raised by 1.25, the slow-corner setup slack falls to +0.573
+  ns and fast hold moves by under 1 ps (`make fill-margin`,
+  runs/release_1_0.rst, Section 5). These are estimates.
+- The timing models' tck outputs (tdr_tdo, scan_tck_out) read up to 28 ps
+  more slack than the netlist in setup and hold, because a model has one
+  delay table for both; a model with two parallel arcs was tried and
+  read worse (runs/release_1_0.rst, Section 4).
+- The kit's extra DRC rules were not run: the release run leaves them out
+  for a block of over 10,000 cells, and no run here asked for them.
 
 ## Building and testing
 
@@ -111,9 +116,13 @@ eight minutes. `make signoff` rebuilds the block from synthesis to the
 filled GDS, runs the whole sign-off and then the project's own scripts
 (`make own-checks`, whose bad-input tests are `make own-checks-faults`),
 `make handoff` writes the views for chip integration, which `make
-handoff-check` reads back, and `make clock-report` measures the clock
-structure. Other targets: `make bench`, `make cases`, `make synth-sizes`,
-`make place-picture` and `make route-picture`.
+handoff-check` reads back, `make fill-margin` times the hand-off netlist
+with its capacitance raised for the fill that extraction does not see
+(its bad-input test is `make fill-margin-fault`), `make antenna-strict`
+runs the kit's antenna deck without its diode allowance on the final GDS
+(`make antenna-strict-fault`), and `make clock-report` measures the clock
+structure. Other targets: `make bench`, `make cases`,
+`make synth-sizes`, `make place-picture` and `make route-picture`.
 
 The project needs the installed sign-off command (`signoff`), OpenROAD,
 OpenROAD-flow-scripts, Verilator, KLayout, the IHP SG13G2 kit and the
