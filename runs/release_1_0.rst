@@ -174,7 +174,19 @@ its own output folder (release_excerpt.txt)::
 The release bars fail an open item, so the tool row of TM2.c fails the
 run, as expected. Every other check passes at the release bars, with the
 same figures as the sign-off run. As sign-off notes, a release of over
-10,000 cells leaves out the kit's extra DRC rules, so they were not run.
+10,000 cells leaves out the kit's extra DRC rules.
+
+The extra rules were therefore run once on their own, after the release
+run, in the same build: ``signoff run signoff/rx_dfe_extra.toml --only drc
+--out build/signoff/extra``, where rx_dfe_extra.toml was a copy of
+signoff/rx_dfe.toml made in the build's checkout and not committed, with
+``name = "rx_dfe"`` and ``extra_rules = true`` under [decks]. It took 39
+minutes. The six parts of the extra rules, the main rules and the well
+rules reported no error; the density rules gave TM2.c alone, as in the
+sign-off run::
+
+  OPEN  drc          3 of 4 items passed, 2315 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1566.48, 790.02) in rx_dfe [open: tool: ...]
 
 The kit's antenna deck was also run with its diode allowance taken out
 (``make antenna-strict``): a gate's ratio then counts unless its own net
@@ -190,6 +202,7 @@ a report with one marker and on one without antenna rules.
 - The fill is not extracted (Section 5).
 - The timing models' tck outputs read up to 28 ps of optimism
   (Section 4).
-- The kit's extra DRC rules were not run (Section 6).
+- The kit's extra DRC rules are not part of ``make signoff``; they were
+  run once by hand (Section 6).
 - The release run fails on TM2.c, so release 1.0 is a release of the
   best routed database, not of a signed-off block.

@@ -99,8 +99,10 @@ Open:
   more slack than the netlist in setup and hold, because a model has one
   delay table for both; a model with two parallel arcs was tried and
   read worse (runs/release_1_0.rst, Section 4).
-- The kit's extra DRC rules were not run: the release run leaves them out
-  for a block of over 10,000 cells, and no run here asked for them.
+- The kit's extra DRC rules are not part of `make signoff`, and the
+  release run leaves them out for a block of over 10,000 cells. One drc
+  run with them on route_06, from a configuration that was not committed,
+  found only TM2.c (runs/release_1_0.rst, Section 6).
 
 ## Building and testing
 
