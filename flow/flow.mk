@@ -203,7 +203,7 @@ route-picture: $(FINAL_DEF)
 # Sign-off
 # ----------------------------------------------------------------------
 
-.PHONY: signoff power-sources
+.PHONY: signoff release power-sources
 
 # The project's own sign-off scripts run behind the whole sign-off run
 # through this target, which they define.
@@ -214,6 +214,11 @@ signoff: $(FINAL_GDS)
 	cd $(PROJECT_DIR) && signoff run signoff/rx_dfe.toml; status=$$?; \
 	  $(MAKE) --no-print-directory -C $(PROJECT_DIR) $(OWN_CHECKS) || status=1; \
 	  exit $$status
+
+# The release bars, in a folder of their own, on the layout that make
+# signoff judged; an open item fails it.
+release: $(FINAL_GDS)
+	cd $(PROJECT_DIR) && signoff run signoff/rx_dfe.toml --release --out $(PROJECT_DIR)/build/signoff/release
 
 # the taps of [power] in signoff/rx_dfe.toml, from the final DEF
 power-sources: $(FINAL_DEF)

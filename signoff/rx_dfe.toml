@@ -57,9 +57,13 @@ top_supply_layer = "TopMetal1"
 # Decks
 # ----------------------------------------------------------------------
 
-# The GDS carries the metal and active fill of flow/fill.mk.
+# The GDS carries the metal and active fill of flow/fill.mk. A whole
+# sign-off run applies the kit's main and extra rules; a release run of
+# a block of over 10,000 cells applies the extra rules only when they are
+# asked for here.
 [decks]
-density = true
+density     = true
+extra_rules = true
 
 # ----------------------------------------------------------------------
 # Macros
