@@ -58,12 +58,11 @@ top_supply_layer = "TopMetal1"
 # ----------------------------------------------------------------------
 
 # The GDS carries the metal and active fill of flow/fill.mk. A whole
-# sign-off run applies the kit's main and extra rules; a release run of
-# a block of over 10,000 cells applies the extra rules only when they are
-# asked for here.
+# sign-off run applies the kit's main and extra rules; a release run of a
+# block of over 10,000 cells leaves the extra rules out, whether or not
+# extra_rules is set here.
 [decks]
-density     = true
-extra_rules = true
+density = true
 
 # ----------------------------------------------------------------------
 # Macros
