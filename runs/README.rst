@@ -28,6 +28,7 @@ handoff_02  dc860d3  hand-off read-back     \-        \-        \-         \-   
 route_05    cda1771  whole sign-off         0         0         +0.069     0         1      4.848
 route_06    0b94a37  whole sign-off         0         0         +0.069     0         1      4.848
 handoff_03  c755b9e  hand-off read-back     \-        \-        \-         \-        \-     4.848
+drc_02      8503c2f  drc and release runs   \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -72,6 +73,9 @@ The runs stand for these states of the project:
 - handoff_03: the hand-off views of route_06, written and read back in the
   same build by the targets of commit c755b9e, with the fill margin, the
   clock report and the release run (release_1_0.rst).
+- drc_02: the GDS of route_06 in the same build, its drc check run again
+  with sign-off 1.6d, with and without extra_rules, and a second release
+  run (drc_02.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of

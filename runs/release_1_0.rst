@@ -174,9 +174,12 @@ its own output folder (release_excerpt.txt)::
 The release bars fail an open item, so the tool row of TM2.c fails the
 run, as expected. Every other check passes at the release bars, with the
 same figures as the sign-off run. As sign-off notes, a release of over
-10,000 cells leaves out the kit's extra DRC rules.
+10,000 cells leaves out the kit's extra DRC rules. The whole sign-off run
+of Section 2 had applied them: its drc folder holds the six extra decks'
+reports, with 0 errors. That was found only later (drc_02.rst, Section
+3); this record first said that ``make signoff`` left them out.
 
-The extra rules were therefore run once on their own, after the release
+The extra rules were also run once on their own, after the release
 run, in the same build: ``signoff run signoff/rx_dfe_extra.toml --only drc
 --out build/signoff/extra``, where rx_dfe_extra.toml was a copy of
 signoff/rx_dfe.toml made in the build's checkout and not committed, with
@@ -202,7 +205,8 @@ a report with one marker and on one without antenna rules.
 - The fill is not extracted (Section 5).
 - The timing models' tck outputs read up to 28 ps of optimism
   (Section 4).
-- The kit's extra DRC rules are not part of ``make signoff``; they were
-  run once by hand (Section 6).
+- The release run leaves the kit's extra DRC rules out, by the sign-off
+  command's rule for a block of over 10,000 cells; the whole sign-off run
+  applies them and found nothing (Section 6, drc_02.rst).
 - The release run fails on TM2.c, so release 1.0 is a release of the
   best routed database, not of a signed-off block.

@@ -32,9 +32,11 @@ meet. It stands in signoff/pending as a row whose reason starts with
 "tool:", and the project's own density script stands in for it. Only
 SIGNOFF PASS counts as signed off, so the block is **not signed off**
 while that row stands. All ten of the project's own sign-off scripts pass.
-The release run (`signoff run --release`) was run on the same build and
-gives **SIGNOFF FAIL** on that one item alone, since the release bars fail
-every open item; every other check passes at the release bars.
+The release run (`signoff run --release`, now also `make release`) was
+run on the same build and gives **SIGNOFF FAIL** on that one item alone,
+since the release bars fail every open item; every other check passes at
+the release bars. The drc check tried again with sign-off 1.6d gives the
+same item (runs/drc_02.rst).
 
 The table gives each target with its measured figure from route_06.
 
@@ -52,7 +54,7 @@ The table gives each target with its measured figure from route_06.
 | clock trunk current | under the same derated limit | worst 0.199 of it (trunk) |
 | clock slew | the Liberty limits | met at every pin of the tree, every corner and mode |
 | TopMetal2 | left to the chip | no shape drawn |
-| DRC, LVS, antenna | clean | DRC clean but TM2.c (above); LVS and antenna clean; the kit's antenna deck without its diode allowance finds no marker (`make antenna-strict`) |
+| DRC, LVS, antenna | clean | DRC clean but TM2.c (above), main and extra rules; LVS and antenna clean; the kit's antenna deck without its diode allowance finds no marker (`make antenna-strict`) |
 | metal density | the kit's rules | met on every layer but TopMetal2 (Activ 35.3%, Metal1 to Metal5 35.4 to 42.8%, TopMetal1 30.8%) |
 | throughput | 512 bins a chirp every 2,048 cycles | chirp_cycles 2048, chirp_bins 512 |
 | size | about 32,000 cells | 40,952 synthesized (CHANNELS = 4) |
@@ -99,10 +101,11 @@ Open:
   more slack than the netlist in setup and hold, because a model has one
   delay table for both; a model with two parallel arcs was tried and
   read worse (runs/release_1_0.rst, Section 4).
-- The kit's extra DRC rules are not part of `make signoff`, and the
-  release run leaves them out for a block of over 10,000 cells. One drc
-  run with them on route_06, from a configuration that was not committed,
-  found only TM2.c (runs/release_1_0.rst, Section 6).
+- The release run leaves the kit's extra DRC rules out, as the sign-off
+  command does for a block of over 10,000 cells, and `extra_rules` in the
+  configuration does not change that. The whole sign-off run of
+  `make signoff` applies them: on route_06 they found nothing, and TM2.c
+  stayed the only item (runs/drc_02.rst).
 
 ## Building and testing
 
@@ -117,6 +120,7 @@ RTL, the early sign-off and the floorplan, scan and tap check, in about
 eight minutes. `make signoff` rebuilds the block from synthesis to the
 filled GDS, runs the whole sign-off and then the project's own scripts
 (`make own-checks`, whose bad-input tests are `make own-checks-faults`),
+`make release` runs the release bars on the same layout,
 `make handoff` writes the views for chip integration, which `make
 handoff-check` reads back, `make fill-margin` times the hand-off netlist
 with its capacitance raised for the fill that extraction does not see
