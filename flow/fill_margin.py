@@ -1,18 +1,26 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# fill_margin.py: worst slacks with the wire capacitance raised for fill
+# fill_margin.py: worst slacks with the fill's capacitance
 # ----------------------------------------------------------------------
 #
-# The fill lies in the GDS only, so extraction does not see it. This
-# compares the worst setup and hold slack of the hand-off netlist timed
-# with its own parasitics against the same timed with every capacitance
-# raised by the given factors. It fails if a table lacks a figure or a
-# raised slack is negative.
+# The fill lies in the GDS only, so the sign-off and hand-off
+# extraction does not see it. This compares the worst setup and hold
+# slack of the hand-off netlist timed with its own parasitics against
+# the same timed with every capacitance raised by the given factors,
+# and against the same timed with parasitics extracted with the fill
+# taken as grounded metal (fill_parasitics.tcl, from the rectangles
+# that 'rects' lists). It fails if a table lacks a figure, a GDS holds
+# no fill or a slack with fill is negative.
 
 import argparse
 import os
 import re
 import sys
+
+# Fill rectangles of the routing layers: GDS layer, name in the
+# technology LEF. The fill is drawn on datatype 22 of each.
+ROUTING_LAYERS = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5", 126: "TopMetal1"}
+FILLER = 22
 
 
 def worst(path):
@@ -46,6 +54,46 @@ def raise_spef(args):
     return 0
 
 
+# Every fill shape of the routing layers in the top cell, cut into
+# rectangles in database units, one a line: LAYER X1 Y1 X2 Y2.
+def write_rects(args):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"fill_margin: {args.gds} has no cell {args.top}")
+    if abs(layout.dbu - 0.001) > 1e-9:
+        sys.exit(f"fill_margin: {args.gds} has a database unit of {layout.dbu} um, not 0.001")
+    counts = {}
+    with open(args.out + ".part", "w") as out:
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.datatype != FILLER or info.layer not in ROUTING_LAYERS:
+                continue
+            name = ROUTING_LAYERS[info.layer]
+            region = db.Region(top.begin_shapes_rec(index))
+            for polygon in region.each():
+                if polygon.is_box():
+                    boxes = [polygon.bbox()]
+                else:
+                    boxes = [part.bbox() for part in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids)]
+                    if sum(box.area() for box in boxes) != polygon.area():
+                        os.remove(args.out + ".part")
+                        sys.exit(f"fill_margin: a fill shape on {name} is not rectilinear: {polygon}")
+                for box in boxes:
+                    out.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
+                    counts[name] = counts.get(name, 0) + 1
+    missing = [name for name in ROUTING_LAYERS.values() if name not in counts]
+    if missing:
+        os.remove(args.out + ".part")
+        sys.exit(f"fill_margin: {args.gds} has no fill on {', '.join(missing)}")
+    os.replace(args.out + ".part", args.out)
+    for name in ROUTING_LAYERS.values():
+        print(f"fill_margin: {counts[name]} fill rectangles on {name}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="worst slacks with the wire capacitance raised")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -53,35 +101,47 @@ def main():
     scale_command.add_argument("--spef", required=True)
     scale_command.add_argument("--factor", required=True)
     scale_command.add_argument("--out", required=True)
+    rects = commands.add_parser("rects", help="list the fill rectangles of a GDS")
+    rects.add_argument("--gds", required=True)
+    rects.add_argument("--top", required=True)
+    rects.add_argument("--out", required=True)
     compare = commands.add_parser("compare", help="compare the worst slacks")
     compare.add_argument("--check", required=True, help="folder of the read-back tables, ports_MODE_CORNER.tsv")
     compare.add_argument("--fill", required=True, help="folder of the raised tables, ports_SCALE_MODE_CORNER.tsv")
     compare.add_argument("--scales", nargs="+", required=True)
+    compare.add_argument("--extracted", required=True,
+                         help="name of the tables timed with the fill extracted, ports_NAME_MODE_CORNER.tsv")
     compare.add_argument("--modes", nargs="+", required=True)
     compare.add_argument("--corners", nargs="+", required=True)
     compare.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "scale":
         return raise_spef(args)
+    if args.command == "rects":
+        return write_rects(args)
 
+    columns = args.scales + [args.extracted]
     lines = ["Worst slack (ns) of the hand-off netlist, its own parasitics against every",
-             "capacitance raised by each factor",
+             "capacitance raised by each factor, and against the fill extracted as",
+             "grounded metal",
              "",
              "mode   corner            side   own      " + " ".join(f"x{scale:<8}" for scale in args.scales)
-             + " change at the largest"]
+             + f" {'fill':<9} change with fill"]
     negative = []
     for mode in args.modes:
         for corner in args.corners:
             own = worst(os.path.join(args.check, f"ports_{mode}_{corner}.tsv"))
-            raised = [worst(os.path.join(args.fill, f"ports_{scale}_{mode}_{corner}.tsv")) for scale in args.scales]
+            raised = [worst(os.path.join(args.fill, f"ports_{column}_{mode}_{corner}.tsv")) for column in columns]
             for side in ("setup", "hold"):
                 cells = " ".join(f"{figures[side]:+.4f} " for figures in raised)
                 change = raised[-1][side] - own[side]
                 lines.append(f"{mode:<6} {corner:<17} {side:<6} {own[side]:+.4f}  {cells}  {change * 1000:+.1f} ps")
-                for scale, figures in zip(args.scales, raised):
+                for column, figures in zip(columns, raised):
                     if figures[side] < 0:
-                        negative.append(f"{mode} {corner} {side} at x{scale}: {figures[side]:+.4f}")
-    verdict = "fill_margin: FAIL, " + "; ".join(negative) if negative else "fill_margin: PASS, every raised slack is positive"
+                        where = "with the fill extracted" if column == args.extracted else f"at x{column}"
+                        negative.append(f"{mode} {corner} {side} {where}: {figures[side]:+.4f}")
+    verdict = ("fill_margin: FAIL, " + "; ".join(negative) if negative
+               else "fill_margin: PASS, every slack with fill is positive")
     lines += ["", verdict]
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")

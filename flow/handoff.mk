@@ -223,20 +223,28 @@ handoff-check: $(CHECK_TABLES)
 # Fill and timing
 # ----------------------------------------------------------------------
 
-# The fill lies in the GDS only, and extraction does not see it. The
-# hand-off netlist is timed again with every capacitance of its
-# parasitics raised: by 1.11, the plate estimate of the fill's share,
-# and by 1.25, which leaves room for the fringe terms.
+# The fill lies in the GDS only, and the sign-off and hand-off
+# extraction does not see it. The hand-off netlist is timed again with
+# every capacitance of its parasitics raised: by 1.11, the plate
+# estimate of the fill's share, and by 1.25, which leaves room for the
+# fringe terms; and with parasitics extracted from the final layout with
+# every fill rectangle of Metal1 to TopMetal1 added as grounded metal,
+# which bounds the floating fill's capacitance from above.
 FILL_CAP_SCALES = 1.11 1.25
+FILL_EXTRACTED  = extracted
 FILL_MODES      = func shift
 FILL_CORNERS    = slow_1p08V_125C fast_1p32V_m40C
 FILL_DIR        = $(HANDOFF_WORK)/fill
 FILL_REPORT     = $(FILL_DIR)/fill_margin.rpt
-FILL_TABLES     = $(foreach scale,$(FILL_CAP_SCALES),$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
-                    $(FILL_DIR)/ports_$(scale)_$(mode)_$(corner).tsv)))
+FILL_RECTS      = $(FILL_DIR)/fill_rects.txt
+FILL_NOMINAL    = $(FILL_DIR)/$(FILL_EXTRACTED)_nominal.spef
+FILL_COLUMNS    = $(FILL_CAP_SCALES) $(FILL_EXTRACTED)
+FILL_TABLES     = $(foreach column,$(FILL_COLUMNS),$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
+                    $(FILL_DIR)/ports_$(column)_$(mode)_$(corner).tsv)))
 
 .PHONY: fill-margin fill-margin-fault
-.SECONDARY: $(foreach scale,$(FILL_CAP_SCALES),$(foreach corner,$(FILL_CORNERS),$(FILL_DIR)/$(scale)_$(corner).spef))
+.SECONDARY: $(foreach column,$(FILL_COLUMNS),$(foreach corner,$(FILL_CORNERS),$(FILL_DIR)/$(column)_$(corner).spef)) \
+            $(FILL_RECTS) $(FILL_NOMINAL)
 
 # $(call fill_spef,SCALE,CORNER): the capacitance unit raised
 define fill_spef
@@ -245,7 +253,25 @@ $(FILL_DIR)/$(1)_$(2).spef: $(HANDOFF_DIR)/rx_dfe_$(2).spef $(PROJECT_DIR)/flow/
 	python3 $(PROJECT_DIR)/flow/fill_margin.py scale --spef $$< --factor $(1) --out $$@
 endef
 
-# $(call fill_ports,SCALE,MODE,CORNER): the netlist timed with it
+# the fill rectangles of the final GDS
+$(FILL_RECTS): $(FINAL_GDS) $(PROJECT_DIR)/flow/fill_margin.py
+	mkdir -p $(FILL_DIR)
+	python3 $(PROJECT_DIR)/flow/fill_margin.py rects --gds $< --top rx_dfe --out $@
+
+# one extraction with the fill, at the kit's nominal rules
+$(FILL_NOMINAL): $(FINAL_DEF) $(FILL_RECTS) $(RC_RULES) $(PROJECT_DIR)/flow/fill_parasitics.tcl
+	FILL_LEFS="$(LEFS)" FILL_DEF=$(FINAL_DEF) FILL_RECTS=$(FILL_RECTS) FILL_RULES=$(RC_RULES) FILL_SPEF=$@.part.spef \
+	  $(HANDOFF_RUN) $(PROJECT_DIR)/flow/fill_parasitics.tcl > $(FILL_DIR)/fill_parasitics.log 2>&1 \
+	  || { tail -n 30 $(FILL_DIR)/fill_parasitics.log; exit 1; }
+	mv $@.part.spef $@
+
+# each corner's from it, through the capacitance unit as the hand-off's
+define fill_extracted_spef
+$(FILL_DIR)/$(FILL_EXTRACTED)_$(1).spef: $(FILL_NOMINAL) $(PROJECT_DIR)/flow/fill_margin.py
+	python3 $(PROJECT_DIR)/flow/fill_margin.py scale --spef $$< --factor $(CAP_SCALE_$(1)) --out $$@
+endef
+
+# $(call fill_ports,COLUMN,MODE,CORNER): the netlist timed with it
 define fill_ports
 $(FILL_DIR)/ports_$(1)_$(2)_$(3).tsv: $(FILL_DIR)/$(1)_$(3).spef $(HANDOFF_VIEWS) $(SLACK_SCRIPTS)
 	CHECK_LIBS="$(call corner_libs,$(3))" \
@@ -259,26 +285,34 @@ $(FILL_DIR)/ports_$(1)_$(2)_$(3).tsv: $(FILL_DIR)/$(1)_$(3).spef $(HANDOFF_VIEWS
 endef
 
 $(foreach scale,$(FILL_CAP_SCALES),$(foreach corner,$(FILL_CORNERS),$(eval $(call fill_spef,$(scale),$(corner)))))
-$(foreach scale,$(FILL_CAP_SCALES),$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
-  $(eval $(call fill_ports,$(scale),$(mode),$(corner))))))
+$(foreach corner,$(FILL_CORNERS),$(eval $(call fill_extracted_spef,$(corner))))
+$(foreach column,$(FILL_COLUMNS),$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
+  $(eval $(call fill_ports,$(column),$(mode),$(corner))))))
 
 fill-margin: $(FILL_TABLES) $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(CHECK_DIR)/ports_$(mode)_$(corner).tsv))
 	python3 $(PROJECT_DIR)/flow/fill_margin.py compare --check $(CHECK_DIR) --fill $(FILL_DIR) --scales $(FILL_CAP_SCALES) \
-	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_REPORT)
+	  --extracted $(FILL_EXTRACTED) --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_REPORT)
 
 # bad inputs: a raised table without its worst hold slack, one with a
-# negative slack and a SPEF without its capacitance unit must each fail
-fill-margin-fault: $(FILL_TABLES)
+# negative slack, a table with the fill extracted and a negative hold
+# slack, a SPEF without its capacitance unit and the GDS from before the
+# fill must each fail
+fill-margin-fault: $(FILL_TABLES) $(MERGED_GDS)
 	rm -rf $(FILL_DIR)/fault && mkdir -p $(FILL_DIR)/fault
 	cp $(FILL_TABLES) $(FILL_DIR)/fault/
 	sed -i '/^worst\thold/d' $(FILL_DIR)/fault/ports_$(lastword $(FILL_CAP_SCALES))_func_$(lastword $(FILL_CORNERS)).tsv
 	! python3 $(PROJECT_DIR)/flow/fill_margin.py compare --check $(CHECK_DIR) --fill $(FILL_DIR)/fault --scales $(FILL_CAP_SCALES) \
-	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/missing.rpt
+	  --extracted $(FILL_EXTRACTED) --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/missing.rpt
 	cp $(FILL_TABLES) $(FILL_DIR)/fault/
 	sed -i 's/^worst\tsetup\t.*/worst\tsetup\t-0.0010/' $(FILL_DIR)/fault/ports_$(firstword $(FILL_CAP_SCALES))_shift_$(firstword $(FILL_CORNERS)).tsv
 	! python3 $(PROJECT_DIR)/flow/fill_margin.py compare --check $(CHECK_DIR) --fill $(FILL_DIR)/fault --scales $(FILL_CAP_SCALES) \
-	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/negative.rpt
+	  --extracted $(FILL_EXTRACTED) --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/negative.rpt
+	cp $(FILL_TABLES) $(FILL_DIR)/fault/
+	sed -i 's/^worst\thold\t.*/worst\thold\t-0.0010/' $(FILL_DIR)/fault/ports_$(FILL_EXTRACTED)_func_$(lastword $(FILL_CORNERS)).tsv
+	! python3 $(PROJECT_DIR)/flow/fill_margin.py compare --check $(CHECK_DIR) --fill $(FILL_DIR)/fault --scales $(FILL_CAP_SCALES) \
+	  --extracted $(FILL_EXTRACTED) --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/extracted.rpt
 	head -n 20 $(HANDOFF_DIR)/rx_dfe_$(firstword $(FILL_CORNERS)).spef | grep -v '^\*C_UNIT' > $(FILL_DIR)/fault/no_unit.spef
 	! python3 $(PROJECT_DIR)/flow/fill_margin.py scale --spef $(FILL_DIR)/fault/no_unit.spef --factor 1.11 \
 	  --out $(FILL_DIR)/fault/no_unit_raised.spef
-	@echo "fill-margin-fault: the three bad inputs failed as required"
+	! python3 $(PROJECT_DIR)/flow/fill_margin.py rects --gds $(MERGED_GDS) --top rx_dfe --out $(FILL_DIR)/fault/no_fill.txt
+	@echo "fill-margin-fault: the five bad inputs failed as required"
