@@ -54,6 +54,53 @@ def raise_spef(args):
     return 0
 
 
+# Total capacitance of each net of a SPEF in pF.
+def net_caps(path):
+    if not os.path.exists(path):
+        sys.exit(f"fill_margin: {path} is missing")
+    unit = None
+    caps = {}
+    factors = {"PF": 1.0, "FF": 1e-3}
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                fields = line.split()
+                if len(fields) != 3 or fields[2].upper() not in factors:
+                    sys.exit(f"fill_margin: unparsed capacitance unit in {path}: {line.strip()}")
+                unit = float(fields[1]) * factors[fields[2].upper()]
+            elif line.startswith("*D_NET"):
+                fields = line.split()
+                if unit is None or len(fields) != 3:
+                    sys.exit(f"fill_margin: unparsed net in {path}: {line.strip()}")
+                caps[fields[1]] = float(fields[2]) * unit
+    if not caps:
+        sys.exit(f"fill_margin: {path} holds no net")
+    return caps
+
+
+# How the fill raises the nets' capacitance, at the nominal rules: the
+# sum over all nets, and the spread of the ratio over the nets of 5 fF
+# or more. Both SPEFs must name the same nets.
+def cap_lines(own_path, fill_path):
+    own = net_caps(own_path)
+    fill = net_caps(fill_path)
+    if set(own) != set(fill):
+        sys.exit(f"fill_margin: {own_path} and {fill_path} do not name the same nets")
+    ratios = sorted(fill[net] / own[net] for net in own if own[net] >= 0.005)
+    if not ratios:
+        sys.exit(f"fill_margin: {own_path} has no net of 5 fF or more")
+
+    def at(share):
+        return ratios[min(len(ratios) - 1, int(share * len(ratios)))]
+
+    return ["Net capacitance with the fill extracted, against without, nominal rules:",
+            f"  all {len(own)} nets: {sum(own.values()):.2f} pF against {sum(fill.values()):.2f} pF,"
+            f" x{sum(fill.values()) / sum(own.values()):.3f}",
+            f"  {len(ratios)} nets of 5 fF or more: median x{at(0.5):.3f}, 90% x{at(0.9):.3f},"
+            f" 99% x{at(0.99):.3f}, largest x{ratios[-1]:.3f}",
+            ""]
+
+
 # Every fill shape of the routing layers in the top cell, cut into
 # rectangles in database units, one a line: LAYER X1 Y1 X2 Y2.
 def write_rects(args):
@@ -111,6 +158,8 @@ def main():
     compare.add_argument("--scales", nargs="+", required=True)
     compare.add_argument("--extracted", required=True,
                          help="name of the tables timed with the fill extracted, ports_NAME_MODE_CORNER.tsv")
+    compare.add_argument("--own-spef", required=True, help="the hand-off's nominal parasitics")
+    compare.add_argument("--fill-spef", required=True, help="the nominal parasitics with the fill extracted")
     compare.add_argument("--modes", nargs="+", required=True)
     compare.add_argument("--corners", nargs="+", required=True)
     compare.add_argument("--out", required=True)
@@ -124,7 +173,7 @@ def main():
     lines = ["Worst slack (ns) of the hand-off netlist, its own parasitics against every",
              "capacitance raised by each factor, and against the fill extracted as",
              "grounded metal",
-             "",
+             ""] + cap_lines(args.own_spef, args.fill_spef) + [
              "mode   corner            side   own      " + " ".join(f"x{scale:<8}" for scale in args.scales)
              + f" {'fill':<9} change with fill"]
     negative = []

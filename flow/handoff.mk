@@ -238,6 +238,7 @@ FILL_DIR        = $(HANDOFF_WORK)/fill
 FILL_REPORT     = $(FILL_DIR)/fill_margin.rpt
 FILL_RECTS      = $(FILL_DIR)/fill_rects.txt
 FILL_NOMINAL    = $(FILL_DIR)/$(FILL_EXTRACTED)_nominal.spef
+FILL_OWN_NOMINAL = $(HANDOFF_DIR)/rx_dfe_typ_1p20V_25C.spef
 FILL_COLUMNS    = $(FILL_CAP_SCALES) $(FILL_EXTRACTED)
 FILL_TABLES     = $(foreach column,$(FILL_COLUMNS),$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
                     $(FILL_DIR)/ports_$(column)_$(mode)_$(corner).tsv)))
@@ -289,28 +290,32 @@ $(foreach corner,$(FILL_CORNERS),$(eval $(call fill_extracted_spef,$(corner))))
 $(foreach column,$(FILL_COLUMNS),$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
   $(eval $(call fill_ports,$(column),$(mode),$(corner))))))
 
-fill-margin: $(FILL_TABLES) $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(CHECK_DIR)/ports_$(mode)_$(corner).tsv))
+fill-margin: $(FILL_TABLES) $(FILL_NOMINAL) $(FILL_OWN_NOMINAL) $(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),$(CHECK_DIR)/ports_$(mode)_$(corner).tsv))
 	python3 $(PROJECT_DIR)/flow/fill_margin.py compare --check $(CHECK_DIR) --fill $(FILL_DIR) --scales $(FILL_CAP_SCALES) \
-	  --extracted $(FILL_EXTRACTED) --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_REPORT)
+	  --extracted $(FILL_EXTRACTED) --own-spef $(FILL_OWN_NOMINAL) --fill-spef $(FILL_NOMINAL) \
+	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_REPORT)
 
 # bad inputs: a raised table without its worst hold slack, one with a
 # negative slack, a table with the fill extracted and a negative hold
 # slack, a SPEF without its capacitance unit and the GDS from before the
 # fill must each fail
-fill-margin-fault: $(FILL_TABLES) $(MERGED_GDS)
+fill-margin-fault: $(FILL_TABLES) $(FILL_NOMINAL) $(FILL_OWN_NOMINAL) $(MERGED_GDS)
 	rm -rf $(FILL_DIR)/fault && mkdir -p $(FILL_DIR)/fault
 	cp $(FILL_TABLES) $(FILL_DIR)/fault/
 	sed -i '/^worst\thold/d' $(FILL_DIR)/fault/ports_$(lastword $(FILL_CAP_SCALES))_func_$(lastword $(FILL_CORNERS)).tsv
 	! python3 $(PROJECT_DIR)/flow/fill_margin.py compare --check $(CHECK_DIR) --fill $(FILL_DIR)/fault --scales $(FILL_CAP_SCALES) \
-	  --extracted $(FILL_EXTRACTED) --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/missing.rpt
+	  --extracted $(FILL_EXTRACTED) --own-spef $(FILL_OWN_NOMINAL) --fill-spef $(FILL_NOMINAL) \
+	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/missing.rpt
 	cp $(FILL_TABLES) $(FILL_DIR)/fault/
 	sed -i 's/^worst\tsetup\t.*/worst\tsetup\t-0.0010/' $(FILL_DIR)/fault/ports_$(firstword $(FILL_CAP_SCALES))_shift_$(firstword $(FILL_CORNERS)).tsv
 	! python3 $(PROJECT_DIR)/flow/fill_margin.py compare --check $(CHECK_DIR) --fill $(FILL_DIR)/fault --scales $(FILL_CAP_SCALES) \
-	  --extracted $(FILL_EXTRACTED) --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/negative.rpt
+	  --extracted $(FILL_EXTRACTED) --own-spef $(FILL_OWN_NOMINAL) --fill-spef $(FILL_NOMINAL) \
+	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/negative.rpt
 	cp $(FILL_TABLES) $(FILL_DIR)/fault/
 	sed -i 's/^worst\thold\t.*/worst\thold\t-0.0010/' $(FILL_DIR)/fault/ports_$(FILL_EXTRACTED)_func_$(lastword $(FILL_CORNERS)).tsv
 	! python3 $(PROJECT_DIR)/flow/fill_margin.py compare --check $(CHECK_DIR) --fill $(FILL_DIR)/fault --scales $(FILL_CAP_SCALES) \
-	  --extracted $(FILL_EXTRACTED) --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/extracted.rpt
+	  --extracted $(FILL_EXTRACTED) --own-spef $(FILL_OWN_NOMINAL) --fill-spef $(FILL_NOMINAL) \
+	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --out $(FILL_DIR)/fault/extracted.rpt
 	head -n 20 $(HANDOFF_DIR)/rx_dfe_$(firstword $(FILL_CORNERS)).spef | grep -v '^\*C_UNIT' > $(FILL_DIR)/fault/no_unit.spef
 	! python3 $(PROJECT_DIR)/flow/fill_margin.py scale --spef $(FILL_DIR)/fault/no_unit.spef --factor 1.11 \
 	  --out $(FILL_DIR)/fault/no_unit_raised.spef
