@@ -436,29 +436,41 @@ resets, or the capture state of scan.
 ------------------------
 
 The fill lies in the GDS alone. The SPEF is extracted from the DEF, which
-holds no fill, so neither the SPEF nor sign-off's timing sees it. A
-parallel-plate estimate puts the fill's capacitance at 11% of the wire
-capacitance (rx_dfe Runs, route_04, Section 5). ``make fill-margin`` times
-the hand-off netlist again with every capacitance of the SPEF raised by
-1.11 and by 1.25, which leaves room for the fringe terms that the estimate
-leaves out. Table 11 gives the worst slacks of route_06. The worst setup
-path at 1.25 times is an FFT delay-line write register of stage 2. These
-figures are estimates: no path was timed with the fill extracted.
+holds no fill, so neither the SPEF nor sign-off's timing sees it. ``make
+fill-margin`` times the hand-off netlist again in two ways. First, with
+every capacitance of the SPEF raised by 1.11, a parallel-plate estimate of
+the fill's share (rx_dfe Runs, route_04, Section 5), and by 1.25. Second,
+with parasitics extracted from the final layout with every fill rectangle
+of Metal1 to TopMetal1 added as grounded metal (rx_dfe Runs, fill_02).
+The fill floats on silicon, and grounded fill gives each net at least the
+capacitance that floating fill gives it, so the extracted setup figures
+bound the fill's effect from above within the accuracy of the kit's
+extraction rules; the hold figures are one measurement, not a bound.
+Table 11 gives the worst slacks of route_06.
 
-Table 11. Worst slack with the wire capacitance raised (ns), route_06.
+With the fill extracted, the nets' total capacitance rises by 14.2%; one
+net in ten of 5 fF or more gains over 31.9%, and the largest gain is
+89.6%. The worst slow-corner setup path with the fill ends on the DC
+estimate register of channel 3's DC remover.
 
-=====  ===============  =====  =======  =======  =======
-mode   corner           side   SPEF     x 1.11   x 1.25
-=====  ===============  =====  =======  =======  =======
-func   slow_1p08V_125C  setup  +0.958   +0.806   +0.573
-func   slow_1p08V_125C  hold   +0.149   +0.162   +0.179
-func   fast_1p32V_m40C  setup  +3.340   +3.314   +3.281
-func   fast_1p32V_m40C  hold   +0.069   +0.070   +0.070
-shift  slow_1p08V_125C  setup  +2.048   +1.834   +1.565
-shift  slow_1p08V_125C  hold   +0.266   +0.274   +0.284
-shift  fast_1p32V_m40C  setup  +5.917   +5.851   +5.767
-shift  fast_1p32V_m40C  hold   +0.070   +0.070   +0.070
-=====  ===============  =====  =======  =======  =======
+Table 11. Worst slack with the fill's capacitance (ns), route_06, rx_dfe
+Runs, fill_02.
+
+=====  ===============  =====  =======  =======  =======  =========
+mode   corner           side   SPEF     x 1.11   x 1.25   with fill
+=====  ===============  =====  =======  =======  =======  =========
+func   slow_1p08V_125C  setup  +0.958   +0.806   +0.573   +0.787
+func   slow_1p08V_125C  hold   +0.149   +0.162   +0.179   +0.176
+func   fast_1p32V_m40C  setup  +3.340   +3.314   +3.281   +3.289
+func   fast_1p32V_m40C  hold   +0.069   +0.070   +0.070   +0.068
+shift  slow_1p08V_125C  setup  +2.048   +1.834   +1.565   +1.681
+shift  slow_1p08V_125C  hold   +0.266   +0.274   +0.284   +0.292
+shift  fast_1p32V_m40C  setup  +5.917   +5.851   +5.767   +5.802
+shift  fast_1p32V_m40C  hold   +0.070   +0.070   +0.070   +0.068
+=====  ===============  =====  =======  =======  =======  =========
+
+The SPEF of the hand-off holds no fill. A chip team that extracts the
+block with its fill should expect the figures of the last column.
 
 The chip's TopMetal2 straps and fill over the block add to the
 capacitance of the block's Metal5 wires. They were not included.

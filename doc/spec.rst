@@ -553,12 +553,12 @@ The GDS carries Activ, GatPoly, Metal1 to Metal5 and TopMetal1 fill,
 drawn by the kit's filler on tiles of about 400 um with fill of the
 flow's own where the filler's grid leaves a layer under its minimum (rx_dfe
 Runs, fill_01). The block draws no TopMetal2 fill, so the kit's global
-TopMetal2 minimum is met only over the chip. Extraction reads the DEF,
-which holds no fill, so the timing does not see it. A plate estimate puts
-the fill's capacitance at 11% of the wires'. Timed with every capacitance
-raised by 1.25, the release layout keeps +0.573 ns of setup slack at the
-slow corner, and its fast-corner hold slack moves by under 1 ps
-(``make fill-margin``; rx_dfe Runs, release_1_0).
+TopMetal2 minimum is met only over the chip. Sign-off's extraction reads
+the DEF, which holds no fill, so its timing does not see it. Extracted
+with the fill as grounded metal, which bounds its capacitance from above,
+the nets' capacitance rises by 14.2%, and the release layout keeps +0.787
+ns of setup slack at the slow corner, with its fast-corner hold slack at
++0.068 ns (``make fill-margin``; rx_dfe Runs, fill_02).
 
 The grid's first run (rx_dfe Runs, grid_01) measured 0.959% (VDD) and
 0.664% (VSS), and a worst current of 0.24 of the derated limit on the

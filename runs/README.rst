@@ -29,6 +29,7 @@ route_05    cda1771  whole sign-off         0         0         +0.069     0    
 route_06    0b94a37  whole sign-off         0         0         +0.069     0         1      4.848
 handoff_03  c755b9e  hand-off read-back     \-        \-        \-         \-        \-     4.848
 drc_02      8503c2f  drc and release runs   \-        \-        \-         \-        1      4.848
+fill_02     ce2104a  timing with fill       0         0         +0.068     \-        \-     4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -76,6 +77,11 @@ The runs stand for these states of the project:
 - drc_02: the GDS of route_06 in the same build, its drc check run again
   with sign-off 1.6d, with and without extra_rules, and a second release
   run (drc_02.rst).
+- fill_02: the final layout and hand-off views of route_06 in the same
+  build, timed with the fill extracted as grounded metal by the
+  fill-margin step of commit ce2104a (fill_02.rst). Its WNS, TNS and hold
+  are those of the hand-off netlist in the static timer, func and shift
+  modes.
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of

@@ -92,11 +92,13 @@ Open:
 - TM2.c in the drc check (signoff/pending, a tool row). The kit's global
   TopMetal2 minimum is met over the chip by its straps and fill. The
   block's own density script passes.
-- The fill lies in the GDS only, so the sign-off and hand-off parasitics
-  do not see it; its capacitance was estimated, not extracted. With every
-  capacitance raised by 1.25, the slow-corner setup slack falls to +0.573
-  ns and fast hold moves by under 1 ps (`make fill-margin`,
-  runs/release_1_0.rst, Section 5). These are estimates.
+- The fill lies in the GDS only, so sign-off's timing and the hand-off
+  parasitics do not see it. `make fill-margin` extracts the final layout
+  with the fill as grounded metal, which bounds its capacitance from
+  above: the nets' capacitance rises by 14.2%, the slow-corner setup
+  slack falls from +0.958 to +0.787 ns and fast hold from +0.069 to
+  +0.068 ns (runs/fill_02.rst). The sign-off figures themselves are
+  without fill.
 - The timing models' tck outputs (tdr_tdo, scan_tck_out) read up to 28 ps
   more slack than the netlist in setup and hold, because a model has one
   delay table for both; a model with two parallel arcs was tried and
@@ -123,8 +125,9 @@ filled GDS, runs the whole sign-off and then the project's own scripts
 `make release` runs the release bars on the same layout,
 `make handoff` writes the views for chip integration, which `make
 handoff-check` reads back, `make fill-margin` times the hand-off netlist
-with its capacitance raised for the fill that extraction does not see
-(its bad-input test is `make fill-margin-fault`), `make antenna-strict`
+with its capacitance raised for the fill that sign-off's extraction does
+not see, and with the fill extracted (its bad-input test is `make
+fill-margin-fault`), `make antenna-strict`
 runs the kit's antenna deck without its diode allowance on the final GDS
 (`make antenna-strict-fault`), and `make clock-report` measures the clock
 structure. Other targets: `make bench`, `make cases`,
