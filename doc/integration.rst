@@ -377,9 +377,10 @@ measured at the budgets with the netlist in the static timer and the model
 under a wrapper in OpenROAD. At every input the raised model then reads the
 netlist's slack. An output has one delay table for setup and hold, which
 cannot hold both the late and the early path, and the tck outputs tdr_tdo
-and scan_tck_out read up to 30 ps more slack through the model than in
-the netlist. The models' output arcs take the middle of the two, so neither
-setup nor hold reads more than half the spread (about 28 ps at the slow
+and scan_tck_out read up to 28 ps more slack through the model than in
+the netlist (tdr_tdo at the slow corner, rx_dfe Runs, release_1_0). The
+models' output arcs take the middle of the two, so neither setup nor hold
+reads more than half the spread (about 28 ps at the slow
 corner) too much. A model that gave each tck output two parallel arcs, a
 late one for setup and an early one for hold, was tried on route_04's
 views. OpenROAD then read the late arc for hold as well, 56 ps too much,
@@ -423,7 +424,7 @@ On route_06 the read-back found no problem. Its 33 warnings are these.
   against +0.643 ns at the slow corner), through cube_req_valid into
   u_cube.u_cube_reader.owned[0], whose worst hold path starts at
   cube_rd_ready. A read-back slack above sign-off's would be a problem.
-- The tck outputs read up to 30 ps more slack through the models than in
+- The tck outputs read up to 28 ps more slack through the models than in
   the netlist (Section 10.2).
 - Sign-off's timing run lists no endpoint whose worst hold path starts at
   a tdr_* input, so those hold slacks are compared with nothing.
