@@ -38,10 +38,14 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
 stem_mode   = $(firstword $(subst _, ,$(1)))
 stem_corner = $(patsubst $(call stem_mode,$(1))_%,%,$(1))
 
+# Each model comes alone, for a tool that reads one library for setup
+# and hold, and as a pair read with read_liberty -max and -min.
+MODEL_PAIR    = max min
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/rx_dfe,.gds .lef .v _scan.txt \
                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef \
-                    $(foreach mode,$(MODEL_MODES),_$(mode)_$(corner).lib)))
+                    $(foreach mode,$(MODEL_MODES),_$(mode)_$(corner).lib \
+                      $(foreach analysis,$(MODEL_PAIR),_$(mode)_$(corner)_$(analysis).lib))))
 
 # ----------------------------------------------------------------------
 # Sessions
@@ -97,11 +101,14 @@ define port_slacks
 	mv $(3).part $(3)
 endef
 
-# $(call model_slacks,CORNER,MODE,MODEL FILE,TABLE,REFERENCE TABLE)
+# $(call model_slacks,CORNER,MODE,MODEL FILE,TABLE,REFERENCE TABLE[,PAIR STEM])
+# A pair stem reads PAIR STEM_max.lib with -max and PAIR STEM_min.lib
+# with -min in place of the one model file.
 define model_slacks
 	python3 $(CHECK_SCRIPT) model-sdc --sdc $(HANDOFF_DIR)/rx_dfe_$(2).sdc --ports $(5) --out $(basename $(4)).sdc
 	CHECK_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(HANDOFF_DIR)/rx_dfe.lef" \
 	CHECK_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(3)" \
+	$(if $(6),CHECK_LIBS_MAX=$(6)_max.lib CHECK_LIBS_MIN=$(6)_min.lib) \
 	CHECK_WRAPPER=$(MODEL_DIR)/wrapper.v \
 	CHECK_SDC=$(basename $(4)).sdc \
 	CHECK_OUT=$(4).part \
@@ -159,6 +166,20 @@ $(HANDOFF_DIR)/rx_dfe_%.lib: $(MODEL_DIR)/rx_dfe_%.written.lib $(MODEL_DIR)/netl
 	  --out $@ > $(MODEL_DIR)/raised_$*.txt
 	head -n 1 $(MODEL_DIR)/raised_$*.txt
 
+# The pair: outputs raised to the netlist's setup slack in the one read
+# for setup (max) and to its hold slack in the one read for hold (min),
+# so that neither reads the middle of the two. A pattern with the
+# shorter stem is taken before rx_dfe_%.lib.
+define model_pair
+$(HANDOFF_DIR)/rx_dfe_%_$(1).lib: $(MODEL_DIR)/rx_dfe_%.written.lib $(MODEL_DIR)/netlist_%.tsv $(MODEL_DIR)/written_%.tsv \
+                                  $(PROJECT_DIR)/flow/handoff_model.py
+	python3 $(PROJECT_DIR)/flow/handoff_model.py --model $$< --netlist-ports $(MODEL_DIR)/netlist_$$*.tsv \
+	  --model-ports $(MODEL_DIR)/written_$$*.tsv --sdc $(HANDOFF_DIR)/rx_dfe_$$(call stem_mode,$$*).sdc \
+	  --analysis $(1) --out $$@ > $(MODEL_DIR)/raised_$$*_$(1).txt
+	head -n 1 $(MODEL_DIR)/raised_$$*_$(1).txt
+endef
+$(foreach analysis,$(MODEL_PAIR),$(eval $(call model_pair,$(analysis))))
+
 # ----------------------------------------------------------------------
 # Abstract and scan description
 # ----------------------------------------------------------------------
@@ -199,7 +220,8 @@ handoff: $(HANDOFF_VIEWS)
 
 CHECK_REPORT = $(CHECK_DIR)/handoff_check.rpt
 CHECK_TABLES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(CHECK_DIR)/ports_$(mode)_$(corner).tsv)) \
-               $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(CHECK_DIR)/model_$(mode)_$(corner).tsv))
+               $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(CHECK_DIR)/model_$(mode)_$(corner).tsv \
+                 $(CHECK_DIR)/pair_$(mode)_$(corner).tsv))
 
 # netlist, parasitics and constraints in the static timer as the chip
 # reads them, one session a mode and corner
@@ -212,12 +234,36 @@ $(CHECK_DIR)/ports_%.tsv: $(HANDOFF_VIEWS) $(SLACK_SCRIPTS)
 $(CHECK_DIR)/model_%.tsv: $(CHECK_DIR)/ports_%.tsv $(MODEL_DIR)/wrapper.v $(MODEL_SCRIPTS)
 	$(call model_slacks,$(call stem_corner,$*),$(call stem_mode,$*),$(HANDOFF_DIR)/rx_dfe_$*.lib,$@,$<)
 
+# the pair, read with -max and -min
+$(CHECK_DIR)/pair_%.tsv: $(CHECK_DIR)/ports_%.tsv $(MODEL_DIR)/wrapper.v $(MODEL_SCRIPTS)
+	$(call model_slacks,$(call stem_corner,$*),$(call stem_mode,$*),,$@,$<,$(HANDOFF_DIR)/rx_dfe_$*)
+
 # Every view is read back, and any problem fails the target.
 handoff-check: $(CHECK_TABLES)
 	python3 $(CHECK_SCRIPT) summary --views $(HANDOFF_DIR) --check $(CHECK_DIR) --work $(HANDOFF_WORK) \
 	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_DIR)/rx_dfe.v --pins $(PIN_FILE) \
 	  --signoff $(SIGNOFF_OUT)/timing --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	  --model-modes $(MODEL_MODES) --out $(CHECK_REPORT)
+
+# A bad pair must fail the read-back: the one model, whose tck outputs
+# read the middle of their late and early delays, given as both the -max
+# and the -min model of the func mode at the slow corner.
+PAIR_FAULT_DIR    = $(HANDOFF_WORK)/pair_fault
+PAIR_FAULT_STEM   = func_$(SDC_CORNER)
+
+.PHONY: handoff-pair-fault
+handoff-pair-fault: $(CHECK_TABLES)
+	rm -rf $(PAIR_FAULT_DIR) && mkdir -p $(PAIR_FAULT_DIR)/views
+	cp $(CHECK_TABLES) $(PAIR_FAULT_DIR)/
+	$(foreach analysis,$(MODEL_PAIR),sed 's/^library (\([^)]*\))/library (\1_$(analysis))/' $(HANDOFF_DIR)/rx_dfe_$(PAIR_FAULT_STEM).lib \
+	  > $(PAIR_FAULT_DIR)/views/rx_dfe_$(PAIR_FAULT_STEM)_$(analysis).lib;)
+	$(call model_slacks,$(SDC_CORNER),func,,$(PAIR_FAULT_DIR)/pair_$(PAIR_FAULT_STEM).tsv,$(CHECK_DIR)/ports_$(PAIR_FAULT_STEM).tsv,$(PAIR_FAULT_DIR)/views/rx_dfe_$(PAIR_FAULT_STEM))
+	! python3 $(CHECK_SCRIPT) summary --views $(HANDOFF_DIR) --check $(PAIR_FAULT_DIR) --work $(HANDOFF_WORK) \
+	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_DIR)/rx_dfe.v --pins $(PIN_FILE) \
+	  --signoff $(SIGNOFF_OUT)/timing --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	  --model-modes $(MODEL_MODES) --out $(PAIR_FAULT_DIR)/handoff_check.rpt
+	grep '^PROBLEM pair func $(SDC_CORNER) tdr_tdo' $(PAIR_FAULT_DIR)/handoff_check.rpt
+	@echo "handoff-pair-fault: the read-back failed on the bad pair as required"
 
 # ----------------------------------------------------------------------
 # Fill and timing

@@ -21,8 +21,15 @@ TOP_METAL2 = 134  # the kit's GDS layer of TopMetal2
 SLACK_TOLERANCE = 0.002
 
 # An output's model has one delay table for setup and hold, which cannot
-# hold both the late and the early path under the derates.
+# hold both the late and the early path under the derates. The pair of
+# models, one read for setup and one for hold, has no such spread.
 OUTPUT_SPREAD = 0.050
+PAIR = ("max", "min")
+
+
+# each model file of a mode and corner: the one model, then the pair
+def model_names(mode, corner):
+    return [f"rx_dfe_{mode}_{corner}.lib"] + [f"rx_dfe_{mode}_{corner}_{analysis}.lib" for analysis in PAIR]
 
 
 # ----------------------------------------------------------------------
@@ -335,10 +342,9 @@ def lib_pins(path):
 
 def check_models(report, args, ports):
     report.title("Liberty models")
-    report.add("model                            pins  with arcs  clk tree max  tck tree max")
+    report.add("model                                 pins  with arcs  clk tree max  tck tree max")
     for mode in args.model_modes:
-        for corner in args.corners:
-            name = f"rx_dfe_{mode}_{corner}.lib"
+        for name in (name for corner in args.corners for name in model_names(mode, corner)):
             pins = lib_pins(os.path.join(args.views, name))
             signal = {pin: value for pin, value in pins.items() if pin not in ("VDD", "VSS")}
             if set(signal) != set(ports):
@@ -363,14 +369,14 @@ def check_models(report, args, ports):
             if None in tree:
                 report.problem(f"{name}: a clock pin has no clock tree path")
                 continue
-            report.add(f"{name:<32} {len(signal):<5} {len(with_arcs):<10} {tree[0]:<13.3f} {tree[1]:.3f}")
+            report.add(f"{name:<37} {len(signal):<5} {len(with_arcs):<10} {tree[0]:<13.3f} {tree[1]:.3f}")
             if mode == "shift":
                 shift_ports = [pin for pin in ports if SCAN_INPUTS.match(pin) or SCAN_OUTPUTS.match(pin)]
                 report.add(f"  scan ports with arcs: {sum(pin in with_arcs for pin in shift_ports)} of {len(shift_ports)}")
 
-        # read into OpenROAD beside the kit
-        for corner in args.corners:
-            table = os.path.join(args.check, f"model_{mode}_{corner}.tsv")
+        # read into OpenROAD beside the kit, the one model and the pair
+        for table in (os.path.join(args.check, f"{kind}_{mode}_{corner}.tsv") for corner in args.corners
+                      for kind in ("model", "pair")):
             masters = read_table(table, "master")
             lef_pin_names = {row[0] for row in read_table(table, "lef_pin")}
             lib_pin_names = {row[0] for row in read_table(table, "lib_pin")}
@@ -528,18 +534,31 @@ def check_timing(report, args, ports):
 
 
 def check_model_timing(report, args, ports):
-    report.title("Port slacks through the timing models against the netlist")
+    for kind in ("model", "pair"):
+        check_kind_timing(report, args, ports, kind)
+
+
+# kind model: the one model read for setup and hold; kind pair: the pair
+# read with -max and -min, whose outputs may read no more slack than the
+# netlist either
+def check_kind_timing(report, args, ports, kind):
+    spread = OUTPUT_SPREAD if kind == "model" else 0.0
+    if kind == "model":
+        report.title("Port slacks through the timing models against the netlist")
+    else:
+        report.title("Port slacks through the pairs of timing models (-max, -min) against the netlist")
     report.add("Figures in ns: worst setup and hold slack of each port group, model / netlist. Ports")
     report.add("without a budget (the resets) are timed by path exceptions alone and are not compared.")
     for mode in args.model_modes:
         for corner in args.corners:
-            raised = os.path.join(args.work, "model", f"raised_{mode}_{corner}.txt")
-            report.add(f"raised rx_dfe_{mode}_{corner}.lib: {open(raised).readline().strip()}")
+            for suffix in ([""] if kind == "model" else [f"_{analysis}" for analysis in PAIR]):
+                raised = os.path.join(args.work, "model", f"raised_{mode}_{corner}{suffix}.txt")
+                report.add(f"raised rx_dfe_{mode}_{corner}{suffix}.lib: {open(raised).readline().strip()}")
     groups = sorted({group_of(port) for port in ports if port not in ("clk", "tck")})
     for mode in args.model_modes:
         budgeted = port_clocks(os.path.join(args.views, f"rx_dfe_{mode}.sdc"))
         for corner in args.corners:
-            model = {row[0]: row for row in read_table(os.path.join(args.check, f"model_{mode}_{corner}.tsv"), "port")}
+            model = {row[0]: row for row in read_table(os.path.join(args.check, f"{kind}_{mode}_{corner}.tsv"), "port")}
             flat = {row[0]: row for row in read_table(os.path.join(args.check, f"ports_{mode}_{corner}.tsv"), "port")}
             report.add("")
             report.add(f"{mode} {corner}")
@@ -556,18 +575,18 @@ def check_model_timing(report, args, ports):
                             cells.append("")
                             continue
                         if any(port not in model for port in chosen):
-                            report.problem(f"model {mode} {corner}: the model session lacks ports of {group}")
+                            report.problem(f"{kind} {mode} {corner}: the model session lacks ports of {group}")
                             continue
                         for port in chosen:
                             mine, theirs = slack_value(model[port][index]), slack_value(flat[port][index])
                             optimism = mine - theirs if mine is not None and theirs is not None else 0.0
-                            text = f"model {mode} {corner} {port} {side}: {show(mine)} through the model, {show(theirs)} in the netlist"
-                            if optimism > SLACK_TOLERANCE and direction == "output" and optimism <= OUTPUT_SPREAD:
+                            text = f"{kind} {mode} {corner} {port} {side}: {show(mine)} through the model, {show(theirs)} in the netlist"
+                            if optimism > SLACK_TOLERANCE and direction == "output" and optimism <= spread:
                                 report.warn(text + ", within the one delay table's spread")
                             elif optimism > SLACK_TOLERANCE:
                                 report.problem(text)
                             elif (mine is None) != (theirs is None):
-                                report.warn(f"model {mode} {corner} {port} {side}: model {show(mine)}, netlist {show(theirs)}")
+                                report.warn(f"{kind} {mode} {corner} {port} {side}: model {show(mine)}, netlist {show(theirs)}")
                         mine = low(slack_value(model[port][index]) for port in chosen)
                         theirs = low(slack_value(flat[port][index]) for port in chosen)
                         cells.append(f"{show(mine)} / {show(theirs)}")

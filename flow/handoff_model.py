@@ -50,7 +50,11 @@ def move_tables(group, kinds, amount):
 # An output has one delay table for setup and hold. A longer delay costs
 # setup slack and gives hold slack, so the shift is the one nearest zero
 # that leaves neither optimistic, or the middle where no shift can.
-def output_shift(setup, hold):
+def output_shift(setup, hold, analysis="both"):
+    if analysis == "max" and setup is not None:
+        return setup
+    if analysis == "min" and hold is not None:
+        return -hold
     lowest = setup if setup is not None else float("-inf")
     highest = -hold if hold is not None else float("inf")
     if lowest > highest:
@@ -64,6 +68,9 @@ def main():
     parser.add_argument("--netlist-ports", required=True, help="port slacks of the netlist")
     parser.add_argument("--model-ports", required=True, help="port slacks through the model")
     parser.add_argument("--sdc", required=True, help="the mode's constraints")
+    parser.add_argument("--analysis", choices=("both", "max", "min"), default="both",
+                        help="the analysis that reads the model's output arcs: both, or setup (max) or hold (min) "
+                             "alone, for a pair read with read_liberty -max and -min")
     parser.add_argument("--out", required=True, help="model to write")
     args = parser.parse_args()
 
@@ -97,7 +104,7 @@ def main():
         direction = netlist.get(port, {}).get("direction")
         setup = optimism.get((port, "max"))
         hold = optimism.get((port, "min"))
-        delay = output_shift(setup, hold)
+        delay = output_shift(setup, hold, args.analysis)
         changed = []
         for timing in reversed(list(re.finditer(r"\btiming\(\)\s*\{", block))):
             group_start = timing.end() - 1
@@ -120,6 +127,16 @@ def main():
         pieces.append(block)
         position = end
     pieces.append(text[position:])
+
+    # The two models of a pair are read side by side, each with a library
+    # name of its own.
+    if args.analysis != "both":
+        text_out = "".join(pieces)
+        named = re.subn(r'^library\s*\(\s*"?([\w.]+)"?\s*\)', lambda match: f"library ({match.group(1)}_{args.analysis})",
+                        text_out, count=1, flags=re.M)
+        if named[1] != 1:
+            sys.exit(f"handoff_model: {args.model} names no library")
+        pieces = [named[0]]
 
     with open(args.out, "w") as out:
         out.write("".join(pieces))

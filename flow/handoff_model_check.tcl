@@ -9,6 +9,14 @@ foreach lef $::env(CHECK_LEFS) {
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
+# a pair of models, one for setup and one for hold
+foreach {flag name} {-max CHECK_LIBS_MAX -min CHECK_LIBS_MIN} {
+  if {[info exists ::env($name)]} {
+    foreach lib $::env($name) {
+      read_liberty $flag $lib
+    }
+  }
+}
 read_verilog $::env(CHECK_WRAPPER)
 link_design rx_dfe_wrapper
 
@@ -33,12 +41,16 @@ foreach mterm [$master getMTerms] {
   puts $out "lef_pin\t[$mterm getName]\t[string tolower [$mterm getIoType]]\t[join [lsort -unique $layers] ,]"
 }
 
-set cell [get_lib_cells */rx_dfe]
-if {[llength $cell] != 1} {
-  error "handoff_model_check.tcl: [llength $cell] Liberty cells named rx_dfe"
+# one cell, or one in each model of a pair
+set models [expr {[info exists ::env(CHECK_LIBS_MAX)] ? 2 : 1}]
+set cells [get_lib_cells */rx_dfe]
+if {[llength $cells] != $models} {
+  error "handoff_model_check.tcl: [llength $cells] Liberty cells named rx_dfe, not $models"
 }
-foreach pin [get_lib_pins -of_objects $cell] {
-  puts $out "lib_pin\t[get_property $pin name]\t[get_property $pin direction]"
+foreach cell $cells {
+  foreach pin [get_lib_pins -of_objects $cell] {
+    puts $out "lib_pin\t[get_property $pin name]\t[get_property $pin direction]"
+  }
 }
 
 set instance [get_cells u_block]
