@@ -255,8 +255,10 @@ PAIR_FAULT_STEM   = func_$(SDC_CORNER)
 handoff-pair-fault: $(CHECK_TABLES)
 	rm -rf $(PAIR_FAULT_DIR) && mkdir -p $(PAIR_FAULT_DIR)/views
 	cp $(CHECK_TABLES) $(PAIR_FAULT_DIR)/
-	$(foreach analysis,$(MODEL_PAIR),sed 's/^library (\([^)]*\))/library (\1_$(analysis))/' $(HANDOFF_DIR)/rx_dfe_$(PAIR_FAULT_STEM).lib \
-	  > $(PAIR_FAULT_DIR)/views/rx_dfe_$(PAIR_FAULT_STEM)_$(analysis).lib;)
+	for analysis in $(MODEL_PAIR); do \
+	  sed "s/^library (\([^)]*\))/library (\1_$$analysis)/" $(HANDOFF_DIR)/rx_dfe_$(PAIR_FAULT_STEM).lib \
+	    > $(PAIR_FAULT_DIR)/views/rx_dfe_$(PAIR_FAULT_STEM)_$$analysis.lib || exit 1; \
+	done
 	$(call model_slacks,$(SDC_CORNER),func,,$(PAIR_FAULT_DIR)/pair_$(PAIR_FAULT_STEM).tsv,$(CHECK_DIR)/ports_$(PAIR_FAULT_STEM).tsv,$(PAIR_FAULT_DIR)/views/rx_dfe_$(PAIR_FAULT_STEM))
 	! python3 $(CHECK_SCRIPT) summary --views $(HANDOFF_DIR) --check $(PAIR_FAULT_DIR) --work $(HANDOFF_WORK) \
 	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_DIR)/rx_dfe.v --pins $(PIN_FILE) \
