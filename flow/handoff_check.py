@@ -563,6 +563,8 @@ def check_kind_timing(report, args, ports, kind):
             report.add("")
             report.add(f"{mode} {corner}")
             report.add("group            in setup           in hold            out setup          out hold")
+            # model less netlist at the outputs, per side
+            spans = {"setup": [], "hold": []}
             for group in groups:
                 members = [port for port in ports if group_of(port) == group and port in flat and port in budgeted]
                 if not members:
@@ -580,6 +582,8 @@ def check_kind_timing(report, args, ports, kind):
                         for port in chosen:
                             mine, theirs = slack_value(model[port][index]), slack_value(flat[port][index])
                             optimism = mine - theirs if mine is not None and theirs is not None else 0.0
+                            if direction == "output" and mine is not None and theirs is not None:
+                                spans[side].append(optimism)
                             text = f"{kind} {mode} {corner} {port} {side}: {show(mine)} through the model, {show(theirs)} in the netlist"
                             if optimism > SLACK_TOLERANCE and direction == "output" and optimism <= spread:
                                 report.warn(text + ", within the one delay table's spread")
@@ -591,6 +595,9 @@ def check_kind_timing(report, args, ports, kind):
                         theirs = low(slack_value(flat[port][index]) for port in chosen)
                         cells.append(f"{show(mine)} / {show(theirs)}")
                 report.add(f"{group:<16} " + " ".join(f"{cell:<18}" for cell in cells))
+            report.add("outputs, model less netlist (ps), most optimistic / most pessimistic: " + ", ".join(
+                f"{side} {max(values) * 1000:+.1f} / {min(values) * 1000:+.1f}" if values else f"{side} none"
+                for side, values in spans.items()))
 
 
 def check_scan(report, args, ports):
