@@ -18,7 +18,8 @@ the rx_dfe Interface Specification. The figures in these notes are those
 of route_06 (rx_dfe Runs, release_1_0), the layout of release 1.0, built
 from a clean checkout of commit 0b94a37, unless stated. Its views were
 written and read back in the same build by the make targets of commit
-c755b9e.
+c755b9e, and again, with the pairs of timing models, by those of commit
+e13a531 (rx_dfe Runs, handoff_04).
 
 2 Pins
 ======
@@ -343,6 +344,10 @@ rx_dfe.lef                   flow/handoff_lef.py from the final DEF's   203 pins
 rx_dfe_func_<corner>.lib,    write_timing_model, one OpenROAD session   201 ports, arcs on 188 (func) and 134
 rx_dfe_shift_<corner>.lib    a corner and mode, then raised to the      (shift, all 20 scan ports among them),
                              netlist's port slacks (Section 10.2)       read beside the kit's Liberty
+rx_dfe_<mode>_<corner>_max   the same model with its outputs raised to  as the one model; read as a pair with
+.lib, ..._min.lib            the netlist's setup (max) or hold (min)    -max and -min, every budgeted port's
+                             slack, for read_liberty -max and -min      slack equal to the netlist's within
+                             (Section 10.2)                             0.1 ps
 rx_dfe_<corner>.spef         extract_parasitics with the kit's nominal  read with the netlist, slacks as
                              rules, scaled for slow and fast            sign-off's (Section 10.4)
 rx_dfe_<mode>.sdc            write_sdc after the project constraints    stands alone, port slacks within 2 ps
@@ -376,16 +381,29 @@ same budget. Each port's arcs are therefore raised by that difference,
 measured at the budgets with the netlist in the static timer and the model
 under a wrapper in OpenROAD. At every input the raised model then reads the
 netlist's slack. An output has one delay table for setup and hold, which
-cannot hold both the late and the early path, and the tck outputs tdr_tdo
-and scan_tck_out read up to 28 ps more slack through the model than in
-the netlist (tdr_tdo at the slow corner, rx_dfe Runs, release_1_0). The
-models' output arcs take the middle of the two, so neither setup nor hold
-reads more than half the spread (about 28 ps at the slow
-corner) too much. A model that gave each tck output two parallel arcs, a
-late one for setup and an early one for hold, was tried on route_04's
-views. OpenROAD then read the late arc for hold as well, 56 ps too much,
-so it was not kept. The derates are thus contained in the models, and the
-chip should not derate the block's arcs again.
+cannot hold both the late and the early path. Each mode and corner
+therefore has its model in two forms.
+
+- The pair rx_dfe_<mode>_<corner>_max.lib and _min.lib, to be read with
+  ``read_liberty -max`` and ``read_liberty -min``. The two differ only in
+  their output delay tables: in the max model each output is raised to
+  the netlist's setup slack, in the min model to its hold slack. Read
+  so, every budgeted port reads the netlist's setup and hold slack within
+  0.1 ps, at every corner and in both modes (rx_dfe Runs, handoff_04).
+  This is the form to use.
+- The one model rx_dfe_<mode>_<corner>.lib, for a tool that reads one
+  library for setup and hold. Its output arcs take the shift nearest zero
+  that leaves neither check optimistic, or the middle of the two where
+  none can. The tck outputs tdr_tdo and scan_tck_out then read up to
+  28 ps more slack than the netlist in setup and hold (tdr_tdo at the
+  slow corner), and the clk outputs up to 125 ps less (rx_dfe Runs,
+  handoff_04).
+
+A single model that gave each tck output two parallel arcs, a late one
+for setup and an early one for hold, was tried on route_04's views.
+OpenROAD then read the late arc for hold as well, 56 ps too much, so it
+was not kept. The derates are thus contained in the models, and the chip
+should not derate the block's arcs again.
 
 The func model has arcs on every port but the clocks and scan_in,
 scan_tck_in, scan_en and test_mode, which func holds or false-paths. The
@@ -408,9 +426,9 @@ equals the func SDC.
 --------------
 
 ``make handoff-check`` reads the views as the chip would and fails on any
-problem. KLayout reads the GDS. OpenROAD reads the LEF and each model
-beside the kit's LEF and Liberty under a wrapper top that instantiates
-rx_dfe. The static timer reads the netlist, the SPEF and the SDC in each
+problem. KLayout reads the GDS. OpenROAD reads the LEF and each model,
+and each pair of models with -max and -min, beside the kit's LEF and
+Liberty under a wrapper top that instantiates rx_dfe. The static timer reads the netlist, the SPEF and the SDC in each
 mode and corner, and its port slacks are compared with those of sign-off's
 timing run, moved to the same reference pin. The report is
 build/rx_dfe/handoff_work/check/handoff_check.rpt.
@@ -424,8 +442,11 @@ On route_06 the read-back found no problem. Its 33 warnings are these.
   against +0.643 ns at the slow corner), through cube_req_valid into
   u_cube.u_cube_reader.owned[0], whose worst hold path starts at
   cube_rd_ready. A read-back slack above sign-off's would be a problem.
-- The tck outputs read up to 28 ps more slack through the models than in
-  the netlist (Section 10.2).
+- The tck outputs read up to 28 ps more slack through the one model than
+  in the netlist (Section 10.2). Through the pair of models no port reads
+  more slack than in the netlist by over 2 ps, and none does; ``make
+  handoff-pair-fault`` gives the read-back the one model as both halves of
+  the pair, and it fails on tdr_tdo.
 - Sign-off's timing run lists no endpoint whose worst hold path starts at
   a tdr_* input, so those hold slacks are compared with nothing.
 

@@ -24,7 +24,10 @@ Release 1.0 of rx_dfe is the layout route_06: commit 0b94a37 (the RTL
 frozen at commit 7ffc255 and the flow of route_05) built from a clean
 checkout by `make signoff`, with its hand-off views written by `make
 handoff` and read back by `make handoff-check` in the same build at commit
-c755b9e, which adds only the fill-margin step (runs/release_1_0.rst). Its
+c755b9e, which adds only the fill-margin step (runs/release_1_0.rst). The
+views were written and read back again in that build at commits e13a531
+and 4778721, which add a pair of timing models for -max and -min to each
+mode and corner (runs/handoff_04.rst). Its
 whole sign-off run gives **SIGNOFF OPEN**: 28 checks pass, and the one
 item that fails is in the drc check, the kit's global TopMetal2 density
 minimum (TM2.c), which a block that leaves TopMetal2 to the chip cannot
@@ -60,7 +63,7 @@ The table gives each target with its measured figure from route_06.
 | size | about 32,000 cells | 40,952 synthesized (CHANNELS = 4) |
 | outline | die at most 4.951 mm2 | 3,132.96 x 1,580.04 um, 4.950 mm2 |
 | BIST | passes, and finds faults | bench bist on RTL and both netlists; 10 fault runs on the RTL and the final netlist |
-| hand-off views | GDS, LEF, Liberty, SPEF, SDC, netlist, scan | 16 views; read back with 0 problems and 33 warnings |
+| hand-off views | GDS, LEF, Liberty, SPEF, SDC, netlist, scan | 28 views, each timing model also as a pair for -max and -min; read back with 0 problems and 33 warnings (runs/handoff_04.rst) |
 | verification | 90% lines and branches; mutant bars | 100% and 100%; 28 of 30 and 19 of 20 mutants |
 
 Power on the sustained workload is 88.4 mW at the typical corner.
@@ -99,10 +102,12 @@ Open:
   slack falls from +0.958 to +0.787 ns and fast hold from +0.069 to
   +0.068 ns (runs/fill_02.rst). The sign-off figures themselves are
   without fill.
-- The timing models' tck outputs (tdr_tdo, scan_tck_out) read up to 28 ps
-  more slack than the netlist in setup and hold, because a model has one
-  delay table for both; a model with two parallel arcs was tried and
-  read worse (runs/release_1_0.rst, Section 4).
+- The one timing model of each mode and corner, for a tool that reads
+  one library for setup and hold, reads up to 28 ps more slack than the
+  netlist at the tck outputs (tdr_tdo, scan_tck_out), because an output
+  has one delay table for both. The pair of models read with -max and
+  -min, which the integration notes name as the form to use, reads every
+  budgeted port's slack within 0.1 ps (runs/handoff_04.rst).
 - The release run leaves the kit's extra DRC rules out, as the sign-off
   command does for a block of over 10,000 cells, and `extra_rules` in the
   configuration does not change that. The whole sign-off run of
