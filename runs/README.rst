@@ -30,6 +30,7 @@ route_06    0b94a37  whole sign-off         0         0         +0.069     0    
 handoff_03  c755b9e  hand-off read-back     \-        \-        \-         \-        \-     4.848
 drc_02      8503c2f  drc and release runs   \-        \-        \-         \-        1      4.848
 fill_02     ce2104a  timing with fill       0         0         +0.068     \-        \-     4.848
+drc_03      6bf9306  drc                    \-        \-        \-         \-        1      4.848
 handoff_04  4778721  hand-off read-back     \-        \-        \-         \-        \-     4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
@@ -83,6 +84,8 @@ The runs stand for these states of the project:
   fill-margin step of commit ce2104a (fill_02.rst). Its WNS, TNS and hold
   are those of the hand-off netlist in the static timer, func and shift
   modes.
+- drc_03: the GDS of route_06 in the same build, its drc check run again
+  with the same sign-off install as drc_02 (drc_03.rst).
 - handoff_04: the hand-off views of route_06 written again in the same
   build by commit e13a531, each timing model also as a pair for -max and
   -min, and read back by commit 4778721 (handoff_04.rst).
