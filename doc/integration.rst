@@ -390,7 +390,9 @@ therefore has its model in two forms.
   the netlist's setup slack, in the min model to its hold slack. Read
   so, every budgeted port reads the netlist's setup and hold slack within
   0.1 ps, at every corner and in both modes (rx_dfe Runs, handoff_04).
-  This is the form to use.
+  This is the form to use. The read-back reads one corner a session;
+  the pairs of several corners in one session (read_liberty -corner) were
+  not tried.
 - The one model rx_dfe_<mode>_<corner>.lib, for a tool that reads one
   library for setup and hold. Its output arcs take the shift nearest zero
   that leaves neither check optimistic, or the middle of the two where
