@@ -17,6 +17,7 @@ HANDOFF_STA     = sta -no_init -no_splash -exit -threads 1
 MODEL_DIR       = $(HANDOFF_WORK)/model
 CHECK_DIR       = $(HANDOFF_WORK)/check
 CHECK_SCRIPT    = $(PROJECT_DIR)/flow/handoff_check.py
+LAYER_MAP       = $(PLATFORM_DIR)/sg13g2.map
 
 # capacitance unit of each corner's SPEF, the sign-off spread of the
 # nominal rules
@@ -241,7 +242,7 @@ $(CHECK_DIR)/pair_%.tsv: $(CHECK_DIR)/ports_%.tsv $(MODEL_DIR)/wrapper.v $(MODEL
 # Every view is read back, and any problem fails the target.
 handoff-check: $(CHECK_TABLES)
 	python3 $(CHECK_SCRIPT) summary --views $(HANDOFF_DIR) --check $(CHECK_DIR) --work $(HANDOFF_WORK) \
-	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_DIR)/rx_dfe.v --pins $(PIN_FILE) \
+	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_DIR)/rx_dfe.v --pins $(PIN_FILE) --layer-map $(LAYER_MAP) \
 	  --signoff $(SIGNOFF_OUT)/timing --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	  --model-modes $(MODEL_MODES) --out $(CHECK_REPORT)
 
@@ -261,11 +262,37 @@ handoff-pair-fault: $(CHECK_TABLES)
 	done
 	$(call model_slacks,$(SDC_CORNER),func,,$(PAIR_FAULT_DIR)/pair_$(PAIR_FAULT_STEM).tsv,$(CHECK_DIR)/ports_$(PAIR_FAULT_STEM).tsv,$(PAIR_FAULT_DIR)/views/rx_dfe_$(PAIR_FAULT_STEM))
 	! python3 $(CHECK_SCRIPT) summary --views $(HANDOFF_DIR) --check $(PAIR_FAULT_DIR) --work $(HANDOFF_WORK) \
-	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_DIR)/rx_dfe.v --pins $(PIN_FILE) \
+	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_DIR)/rx_dfe.v --pins $(PIN_FILE) --layer-map $(LAYER_MAP) \
 	  --signoff $(SIGNOFF_OUT)/timing --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	  --model-modes $(MODEL_MODES) --out $(PAIR_FAULT_DIR)/handoff_check.rpt
 	grep '^PROBLEM pair func $(SDC_CORNER) tdr_tdo' $(PAIR_FAULT_DIR)/handoff_check.rpt
 	@echo "handoff-pair-fault: the read-back failed on the bad pair as required"
+
+# A bad abstract must fail the read-back too: the views with a LEF whose
+# first pin on the north edge lies 1 um further east than in the GDS, and
+# with one whose first two pins on the north edge have their shapes
+# exchanged, so that each lies on the other's label.
+LEF_FAULT_DIR = $(HANDOFF_WORK)/lef_fault
+
+.PHONY: handoff-lef-fault
+handoff-lef-fault: $(CHECK_TABLES)
+	rm -rf $(LEF_FAULT_DIR) && mkdir -p $(LEF_FAULT_DIR)/views
+	for view in $(filter-out %.lef,$(HANDOFF_VIEWS)); do ln -s $$view $(LEF_FAULT_DIR)/views/ || exit 1; done
+	python3 $(CHECK_SCRIPT) move-pin --lef $(HANDOFF_DIR)/rx_dfe.lef --edge north --dx 1.0 --out $(LEF_FAULT_DIR)/views/rx_dfe.lef \
+	  > $(LEF_FAULT_DIR)/moved.txt
+	! python3 $(CHECK_SCRIPT) summary --views $(LEF_FAULT_DIR)/views --check $(CHECK_DIR) --work $(HANDOFF_WORK) \
+	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_DIR)/rx_dfe.v --pins $(PIN_FILE) --layer-map $(LAYER_MAP) \
+	  --signoff $(SIGNOFF_OUT)/timing --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	  --model-modes $(MODEL_MODES) --out $(LEF_FAULT_DIR)/handoff_check.rpt
+	grep "^PROBLEM LEF pin $$(cat $(LEF_FAULT_DIR)/moved.txt) .* has no equal pin shape in the GDS" $(LEF_FAULT_DIR)/handoff_check.rpt
+	python3 $(CHECK_SCRIPT) move-pin --lef $(HANDOFF_DIR)/rx_dfe.lef --edge north --swap --out $(LEF_FAULT_DIR)/views/rx_dfe.lef \
+	  > $(LEF_FAULT_DIR)/swapped.txt
+	! python3 $(CHECK_SCRIPT) summary --views $(LEF_FAULT_DIR)/views --check $(CHECK_DIR) --work $(HANDOFF_WORK) \
+	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --netlist $(FINAL_DIR)/rx_dfe.v --pins $(PIN_FILE) --layer-map $(LAYER_MAP) \
+	  --signoff $(SIGNOFF_OUT)/timing --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	  --model-modes $(MODEL_MODES) --out $(LEF_FAULT_DIR)/handoff_check_swapped.rpt
+	grep "^PROBLEM LEF pin $$(cat $(LEF_FAULT_DIR)/swapped.txt) .*: the GDS labels it" $(LEF_FAULT_DIR)/handoff_check_swapped.rpt
+	@echo "handoff-lef-fault: the read-back failed on both bad abstracts as required"
 
 # ----------------------------------------------------------------------
 # Fill and timing

@@ -205,6 +205,97 @@ def check_gds(report, args):
     return box
 
 
+# each pin of the macro's LEF body: its use and its shapes (layer, box in nm)
+def lef_pins(body):
+    pins = {}
+    for name, pin_body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.S | re.M):
+        shapes = []
+        layer = None
+        for line in pin_body.split("\n"):
+            fields = line.split()
+            if fields[:1] == ["LAYER"]:
+                layer = fields[1]
+            elif fields[:1] == ["RECT"]:
+                shapes.append((layer, tuple(round(float(value) * 1000) for value in fields[1:5])))
+        pins[name] = {"use": re.search(r"USE (\w+)", pin_body).group(1), "shapes": shapes}
+    return pins
+
+
+# The kit's layer map: GDS layer and datatype of each LEF layer's pin
+# shapes (PIN) and labels (NAME layer/PIN).
+def pin_layers(map_file):
+    shapes, labels = {}, {}
+    for line in open(map_file):
+        fields = line.split()
+        if len(fields) != 4 or fields[0].startswith("#"):
+            continue
+        if fields[0] == "NAME" and fields[1].endswith("/PIN"):
+            labels[fields[1][:-4]] = (int(fields[2]), int(fields[3]))
+        elif fields[1] == "PIN,LEFPIN":
+            shapes[fields[0]] = (int(fields[2]), int(fields[3]))
+    if not shapes or not labels:
+        raise ValueError(f"{map_file} gives no pin or label layers")
+    return shapes, labels
+
+
+# Each pin shape of the LEF is a pin shape of the GDS's top cell, on the
+# same layer and in the same place, with a label of the pin's name in it,
+# and the GDS has no pin shape that the LEF lacks.
+def check_lef_gds(report, args):
+    report.title("Abstract LEF against the GDS")
+    import klayout.db as db
+    body = re.search(r"^MACRO rx_dfe\n(.*?)^END rx_dfe", open(os.path.join(args.views, "rx_dfe.lef")).read(), re.S | re.M).group(1)
+    pins = lef_pins(body)
+    shape_layers, label_layers = pin_layers(args.layer_map)
+    layout = db.Layout()
+    layout.read(os.path.join(args.views, "rx_dfe.gds"))
+    top = layout.top_cell()
+    scale = layout.dbu * 1000
+
+    def nm(value):
+        return round(value * scale)
+
+    drawn, labels = {}, {}
+    for layer in sorted({layer for pin in pins.values() for layer, _box in pin["shapes"]}):
+        if layer not in shape_layers or layer not in label_layers:
+            report.problem(f"the layer map gives no pin or label layer for {layer}")
+            continue
+        boxes = set()
+        for shape in top.shapes(layout.layer(*shape_layers[layer])).each():
+            if shape.is_box() or shape.is_polygon():
+                box = shape.bbox()
+                if shape.is_polygon() and shape.polygon.num_points() != 4:
+                    report.problem(f"a {layer} pin shape of the GDS is not a rectangle")
+                boxes.add((nm(box.left), nm(box.bottom), nm(box.right), nm(box.top)))
+        drawn[layer] = boxes
+        labels[layer] = [(shape.text_string, nm(shape.text_pos.x), nm(shape.text_pos.y))
+                         for shape in top.shapes(layout.layer(*label_layers[layer])).each() if shape.is_text()]
+
+    matched = 0
+    unlabelled = 0
+    listed = {layer: set() for layer in drawn}
+    for name, pin in sorted(pins.items()):
+        for layer, box in pin["shapes"]:
+            if layer not in drawn:
+                continue
+            listed[layer].add(box)
+            if box not in drawn[layer]:
+                report.problem(f"LEF pin {name} {layer} {box} has no equal pin shape in the GDS")
+                continue
+            matched += 1
+            inside = [text for text, x, y in labels[layer] if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+            if name not in inside:
+                unlabelled += 1
+                report.problem(f"LEF pin {name} {layer} {box}: the GDS labels it {inside or 'not at all'}")
+    for layer, boxes in drawn.items():
+        for box in sorted(boxes - listed[layer]):
+            report.problem(f"GDS pin shape {layer} {box} is no LEF pin's")
+    shapes = sum(len(pin["shapes"]) for pin in pins.values())
+    report.add(f"LEF pin shapes: {shapes}; equal GDS pin shapes: {matched}; GDS pin shapes: "
+               + ", ".join(f"{layer} {len(boxes)}" for layer, boxes in sorted(drawn.items()))
+               + f"; shapes without their label: {unlabelled}")
+
+
 def check_lef(report, args, ports, die):
     report.title("Abstract LEF")
     text = open(os.path.join(args.views, "rx_dfe.lef")).read()
@@ -219,17 +310,7 @@ def check_lef(report, args, ports, die):
     if (round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000)) != (die[2], die[3]):
         report.problem("the LEF size differs from the DEF's die area")
 
-    pins = {}
-    for name, pin_body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.S | re.M):
-        shapes = []
-        layer = None
-        for line in pin_body.split("\n"):
-            fields = line.split()
-            if fields[:1] == ["LAYER"]:
-                layer = fields[1]
-            elif fields[:1] == ["RECT"]:
-                shapes.append((layer, tuple(round(float(value) * 1000) for value in fields[1:5])))
-        pins[name] = {"use": re.search(r"USE (\w+)", pin_body).group(1), "shapes": shapes}
+    pins = lef_pins(body)
     obstructions = {}
     layer = None
     obs_text = re.search(r"^  OBS\n(.*?)^  END", body, re.S | re.M)
@@ -671,6 +752,7 @@ def summarize(args):
     steps = [
         ("GDS", lambda: check_gds(report, args)),
         ("LEF", lambda: check_lef(report, args, ports, die)),
+        ("LEF against GDS", lambda: check_lef_gds(report, args)),
         ("Liberty", lambda: check_models(report, args, ports)),
         ("SDC", lambda: check_sdc(report, args)),
         ("netlist", lambda: check_netlist(report, args)),
@@ -695,6 +777,55 @@ def summarize(args):
     return 1 if report.problems else 0
 
 
+# A bad abstract for the read-back's own test: the signal pin nearest the
+# start of an edge moved along it, or with --swap its shapes exchanged with
+# those of the next pin along the edge.
+def move_pin(args):
+    text = open(args.lef).read()
+    size = re.search(r"^  SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+    width, height = (round(float(value) * 1000) for value in size.groups())
+    body = re.search(r"^MACRO rx_dfe\n(.*?)^END rx_dfe", text, re.S | re.M).group(1)
+    touches = {"north": lambda box: box[3] == height, "south": lambda box: box[1] == 0,
+               "west": lambda box: box[0] == 0, "east": lambda box: box[2] == width}[args.edge]
+    chosen = sorted((box[0] if args.edge in ("north", "south") else box[1], name)
+                    for name, pin in lef_pins(body).items() if pin["use"] == "SIGNAL"
+                    for _layer, box in pin["shapes"] if touches(box))
+    if not chosen:
+        sys.exit(f"handoff_check: no signal pin on the {args.edge} edge of {args.lef}")
+    name = chosen[0][1]
+    if args.swap:
+        if len(chosen) < 2:
+            sys.exit(f"handoff_check: one signal pin on the {args.edge} edge of {args.lef}")
+        other = chosen[1][1]
+        ports = {}
+        for pin in (name, other):
+            block = re.search(rf"^  PIN {re.escape(pin)}\n.*?^  END {re.escape(pin)}\n", text, re.S | re.M)
+            ports[pin] = (block, re.search(r"^    PORT\n.*?^    END\n", block.group(0), re.S | re.M))
+        pieces = []
+        position = 0
+        for pin, partner in sorted(((name, other), (other, name)), key=lambda pair: ports[pair[0]][0].start()):
+            block, port = ports[pin]
+            pieces += [text[position:block.start()], block.group(0)[:port.start()], ports[partner][1].group(0),
+                       block.group(0)[port.end():]]
+            position = block.end()
+        with open(args.out, "w") as out:
+            out.write("".join(pieces) + text[position:])
+        print(name)
+        return
+    block = re.search(rf"^  PIN {re.escape(name)}\n.*?^  END {re.escape(name)}\n", text, re.S | re.M)
+    step = (args.dx, 0.0) if args.edge in ("north", "south") else (0.0, args.dx)
+
+    def moved(match):
+        values = [float(value) for value in match.group(1).split()]
+        values = [values[0] + step[0], values[1] + step[1], values[2] + step[0], values[3] + step[1]]
+        return "RECT " + " ".join(f"{value:.3f}".rstrip("0").rstrip(".") for value in values) + " ;"
+
+    changed = re.sub(r"RECT ([-\d. ]+) ;", moved, block.group(0))
+    with open(args.out, "w") as out:
+        out.write(text[:block.start()] + changed + text[block.end():])
+    print(name)
+
+
 def main():
     parser = argparse.ArgumentParser(description="read-back of the hand-off views")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -716,14 +847,24 @@ def main():
     summary.add_argument("--gds", required=True)
     summary.add_argument("--netlist", required=True)
     summary.add_argument("--pins", required=True)
+    summary.add_argument("--layer-map", required=True, help="the kit's GDS layer map")
     summary.add_argument("--signoff", required=True, help="sign-off timing folder")
     summary.add_argument("--corners", nargs="+", required=True)
     summary.add_argument("--modes", nargs="+", required=True)
     summary.add_argument("--model-modes", nargs="+", required=True)
     summary.add_argument("--out", required=True)
 
+    move = commands.add_parser("move-pin", help="a bad abstract: one signal pin moved along its edge")
+    move.add_argument("--lef", required=True)
+    move.add_argument("--edge", choices=("north", "south", "west", "east"), required=True)
+    move.add_argument("--dx", type=float, default=0.0, help="um along the edge")
+    move.add_argument("--swap", action="store_true", help="exchange the pin's shapes with the next pin's")
+    move.add_argument("--out", required=True)
+
     args = parser.parse_args()
-    if args.command == "wrapper":
+    if args.command == "move-pin":
+        move_pin(args)
+    elif args.command == "wrapper":
         write_wrapper(args)
     elif args.command == "model-sdc":
         write_model_sdc(args)
