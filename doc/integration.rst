@@ -452,9 +452,15 @@ On route_06 the read-back found no problem. Its 33 warnings are these.
 - Sign-off's timing run lists no endpoint whose worst hold path starts at
   a tdr_* input, so those hold slacks are compared with nothing.
 
-The read-back does not check the LEF against the GDS beyond the outline,
-the antenna areas in the LEF, the model arcs of scan_en, test_mode and the
-resets, or the capture state of scan.
+The read-back holds every pin shape of the LEF to an equal pin shape of
+the GDS's top cell on the kit's pin layer, with a label of the pin's name
+inside it, and finds no GDS pin shape that the LEF lacks: on route_06 all
+211 shapes (Metal3 28, Metal4 173, TopMetal1 10) agree and carry their
+labels (rx_dfe Runs, handoff_04). ``make handoff-lef-fault`` gives it a
+LEF with one pin moved by 1 um and one with two pins' shapes exchanged,
+and it fails on both. The read-back does not check the LEF's obstructions
+against the GDS, the antenna areas in the LEF, the model arcs of scan_en,
+test_mode and the resets, or the capture state of scan.
 
 10.5 Fill and parasitics
 ------------------------

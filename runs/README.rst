@@ -31,7 +31,7 @@ handoff_03  c755b9e  hand-off read-back     \-        \-        \-         \-   
 drc_02      8503c2f  drc and release runs   \-        \-        \-         \-        1      4.848
 fill_02     ce2104a  timing with fill       0         0         +0.068     \-        \-     4.848
 drc_03      6bf9306  drc                    \-        \-        \-         \-        1      4.848
-handoff_04  4778721  hand-off read-back     \-        \-        \-         \-        \-     4.848
+handoff_04  9d0e2ff  hand-off read-back     \-        \-        \-         \-        \-     4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -88,7 +88,8 @@ The runs stand for these states of the project:
   with the same sign-off install as drc_02 (drc_03.rst).
 - handoff_04: the hand-off views of route_06 written again in the same
   build by commit e13a531, each timing model also as a pair for -max and
-  -min, and read back by commit 4778721 (handoff_04.rst).
+  -min, and read back by commits 4778721 and 9d0e2ff, the second holding
+  the abstract's pins to the GDS (handoff_04.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of

@@ -1,5 +1,6 @@
 .. ----------------------------------------------------------------------
-.. handoff_04.rst: the timing models as pairs for -max and -min
+.. handoff_04.rst: timing models as pairs for -max and -min, and the
+.. abstract's pins against the GDS
 .. ----------------------------------------------------------------------
 
 ==========================================================
@@ -99,7 +100,34 @@ The port slacks of the netlist, the SPEF and the SDC in every mode and
 corner are those of handoff_03, and so are the 33 warnings (sign-off's
 lists against the read-back, and the one model's tck outputs).
 
-4 What this decides
+4 The abstract against the GDS
+==============================
+
+Commit 9d0e2ff adds to the read-back a check of the abstract LEF against
+the GDS: each LEF pin shape must equal a pin shape (datatype of the kit's
+layer map for PIN) of the GDS's top cell on its layer, carry a label of
+the pin's name inside it, and the GDS may have no pin shape that the LEF
+lacks. ``make handoff-check``, ``make handoff-pair-fault`` and ``make
+handoff-lef-fault`` were run at that commit in the same build (3.8 min
+together, most of it the model tables, which depend on the script). The
+read-back gave::
+
+  LEF pin shapes: 211; equal GDS pin shapes: 211; GDS pin shapes: Metal3 28, Metal4 173, TopMetal1 10; shapes without their label: 0
+  handoff-check: 0 problems, 33 warnings
+
+``make handoff-lef-fault`` gave it a LEF with the first north pin moved
+1 um east, and one with the first two north pins' shapes exchanged::
+
+  PROBLEM LEF pin cube_req_valid Metal4 (62340, 1579320, 62540, 1580040) has no equal pin shape in the GDS
+  PROBLEM GDS pin shape Metal4 (61340, 1579320, 61540, 1580040) is no LEF pin's
+  PROBLEM LEF pin cube_req_ready Metal4 (61340, 1579320, 61540, 1580040): the GDS labels it ['cube_req_valid']
+  PROBLEM LEF pin cube_req_valid Metal4 (83900, 1579320, 84100, 1580040): the GDS labels it ['cube_req_ready']
+
+The first also broke the LEF's own obstruction checks (2 more problems);
+the exchange broke nothing else, since the pin order gives each pin its
+edge and not its place, so only the new check finds it.
+
+5 What this decides
 ===================
 
 - The hand-off gives each mode and corner a pair of models for -max and
@@ -108,5 +136,7 @@ lists against the read-back, and the one model's tck outputs).
 - The tck outputs' 28 ps is left only in the one model, for a tool that
   reads one library for both checks; it is no longer an open item of the
   release.
+- The read-back holds the abstract's pins to the GDS's pin shapes and
+  labels; it still does not hold the LEF's obstructions to the GDS.
 - Not run here: the pair in a chip-level timer other than OpenROAD and
   the static timer of this machine.

@@ -129,8 +129,8 @@ filled GDS, runs the whole sign-off and then the project's own scripts
 (`make own-checks`, whose bad-input tests are `make own-checks-faults`),
 `make release` runs the release bars on the same layout,
 `make handoff` writes the views for chip integration, which `make
-handoff-check` reads back (its bad-input test is `make
-handoff-pair-fault`), `make fill-margin` times the hand-off netlist
+handoff-check` reads back (its bad-input tests are `make
+handoff-pair-fault` and `make handoff-lef-fault`), `make fill-margin` times the hand-off netlist
 with its capacitance raised for the fill that sign-off's extraction does
 not see, and with the fill extracted (its bad-input test is `make
 fill-margin-fault`), `make antenna-strict`
