@@ -458,9 +458,12 @@ inside it, and finds no GDS pin shape that the LEF lacks: on route_06 all
 211 shapes (Metal3 28, Metal4 173, TopMetal1 10) agree and carry their
 labels (rx_dfe Runs, handoff_04). ``make handoff-lef-fault`` gives it a
 LEF with one pin moved by 1 um and one with two pins' shapes exchanged,
-and it fails on both. The read-back does not check the LEF's obstructions
-against the GDS, the antenna areas in the LEF, the model arcs of scan_en,
-test_mode and the resets, or the capture state of scan.
+and it fails on both. The LEF's obstructions are not compared with the
+GDS shape by shape; the read-back checks that obstructions and pins
+together cover the die on Metal1 to TopMetal1 and that the GDS's extent
+is the die, so every GDS shape on those layers lies under one of them.
+The read-back does not check the antenna areas in the LEF, the model arcs
+of scan_en, test_mode and the resets, or the capture state of scan.
 
 10.5 Fill and parasitics
 ------------------------

@@ -137,6 +137,8 @@ edge and not its place, so only the new check finds it.
   reads one library for both checks; it is no longer an open item of the
   release.
 - The read-back holds the abstract's pins to the GDS's pin shapes and
-  labels; it still does not hold the LEF's obstructions to the GDS.
+  labels. The LEF's obstructions are not compared with the GDS shape by
+  shape; with the pins they cover the die on each layer, which the
+  read-back checks.
 - Not run here: the pair in a chip-level timer other than OpenROAD and
   the static timer of this machine.
