@@ -32,6 +32,7 @@ drc_02      8503c2f  drc and release runs   \-        \-        \-         \-   
 fill_02     ce2104a  timing with fill       0         0         +0.068     \-        \-     4.848
 drc_03      6bf9306  drc                    \-        \-        \-         \-        1      4.848
 handoff_04  9d0e2ff  hand-off read-back     \-        \-        \-         \-        \-     4.848
+drc_04      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -90,6 +91,8 @@ The runs stand for these states of the project:
   build by commit e13a531, each timing model also as a pair for -max and
   -min, and read back by commits 4778721 and 9d0e2ff, the second holding
   the abstract's pins to the GDS (handoff_04.rst).
+- drc_04: the drc check of drc_03 run once more with the sign-off install
+  unchanged (drc_04.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of
