@@ -33,6 +33,7 @@ fill_02     ce2104a  timing with fill       0         0         +0.068     \-   
 drc_03      6bf9306  drc                    \-        \-        \-         \-        1      4.848
 handoff_04  9d0e2ff  hand-off read-back     \-        \-        \-         \-        \-     4.848
 drc_04      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+drc_05      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -93,6 +94,8 @@ The runs stand for these states of the project:
   the abstract's pins to the GDS (handoff_04.rst).
 - drc_04: the drc check of drc_03 run once more with the sign-off install
   unchanged (drc_04.rst).
+- drc_05: the same drc check again, install, kit and GDS unchanged
+  (drc_05.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of
