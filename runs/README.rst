@@ -36,6 +36,7 @@ drc_04      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_05      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_06      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_07      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+drc_08      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -102,6 +103,8 @@ The runs stand for these states of the project:
   (drc_06.rst).
 - drc_07: the same drc check again, install, kit and GDS unchanged
   (drc_07.rst).
+- drc_08: the same drc check again, install, kit and GDS unchanged
+  (drc_08.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of
