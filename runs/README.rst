@@ -37,6 +37,7 @@ drc_05      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_06      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_07      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_08      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+drc_09      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -105,6 +106,8 @@ The runs stand for these states of the project:
   (drc_07.rst).
 - drc_08: the same drc check again, install, kit and GDS unchanged
   (drc_08.rst).
+- drc_09: the same drc check again, install, kit and GDS unchanged
+  (drc_09.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of
