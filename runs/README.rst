@@ -38,6 +38,7 @@ drc_06      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_07      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_08      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_09      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+drc_10      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -108,6 +109,8 @@ The runs stand for these states of the project:
   (drc_08.rst).
 - drc_09: the same drc check again, install, kit and GDS unchanged
   (drc_09.rst).
+- drc_10: the same drc check again, install, kit and GDS unchanged
+  (drc_10.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of
