@@ -41,6 +41,7 @@ drc_09      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_10      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_11      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_12      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+drc_13      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -117,6 +118,8 @@ The runs stand for these states of the project:
   (drc_11.rst).
 - drc_12: the same drc check again, install, kit and GDS unchanged
   (drc_12.rst).
+- drc_13: the same drc check again, install, kit and GDS unchanged
+  (drc_13.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of
