@@ -44,6 +44,7 @@ drc_12      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_13      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_14      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_15      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+drc_16      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -126,6 +127,8 @@ The runs stand for these states of the project:
   (drc_14.rst).
 - drc_15: the same drc check again, install, kit and GDS unchanged
   (drc_15.rst).
+- drc_16: the same drc check again, install, kit and GDS unchanged
+  (drc_16.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of
