@@ -53,6 +53,7 @@ drc_21      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_22      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_23      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_24      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+drc_25      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -153,6 +154,8 @@ The runs stand for these states of the project:
   (drc_23.rst).
 - drc_24: the same drc check again, install, kit and GDS unchanged
   (drc_24.rst).
+- drc_25: the same drc check again, install, kit and GDS unchanged
+  (drc_25.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of
