@@ -56,6 +56,7 @@ drc_24      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_25      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_26      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_27      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+drc_28      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -162,6 +163,8 @@ The runs stand for these states of the project:
   (drc_26.rst).
 - drc_27: the same drc check again, install, kit and GDS unchanged
   (drc_27.rst).
+- drc_28: the same drc check again, install, kit and GDS unchanged
+  (drc_28.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of
