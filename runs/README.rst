@@ -62,6 +62,7 @@ drc_30      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_31      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_32      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_33      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+drc_34      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -180,6 +181,8 @@ The runs stand for these states of the project:
   (drc_32.rst).
 - drc_33: the same drc check again, install, kit and GDS unchanged
   (drc_33.rst).
+- drc_34: the same drc check again, install, kit and GDS unchanged
+  (drc_34.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of
