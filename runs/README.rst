@@ -64,6 +64,7 @@ drc_32      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_33      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_34      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_35      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+drc_36      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -186,6 +187,8 @@ The runs stand for these states of the project:
   (drc_34.rst).
 - drc_35: the same drc check again, install, kit and GDS unchanged
   (drc_35.rst).
+- drc_36: the same drc check again, install, kit and GDS unchanged
+  (drc_36.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of
