@@ -65,6 +65,7 @@ drc_33      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_34      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_35      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_36      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+drc_37      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -189,6 +190,8 @@ The runs stand for these states of the project:
   (drc_35.rst).
 - drc_36: the same drc check again, install, kit and GDS unchanged
   (drc_36.rst).
+- drc_37: the same drc check again, install, kit and GDS unchanged
+  (drc_37.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_06
 (make route-picture). signoff_excerpt.txt holds the summary lines of

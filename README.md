@@ -39,7 +39,7 @@ The release run (`signoff run --release`, now also `make release`) was
 run on the same build and gives **SIGNOFF FAIL** on that one item alone,
 since the release bars fail every open item; every other check passes at
 the release bars. The drc check tried again with sign-off 1.6d gives the
-same item (runs/drc_02.rst, and again runs/drc_03.rst to runs/drc_36.rst).
+same item (runs/drc_02.rst, and again runs/drc_03.rst to runs/drc_37.rst).
 
 The table gives each target with its measured figure from route_06.
 
