@@ -10,6 +10,7 @@ module bist_controller (
   input  logic [rx_dfe_pkg::MACRO_COUNT-1:0] mask,
   input  logic                               datapath_idle,
   output logic                               bist_hold,
+  output logic                               bist_release,
   output logic                               busy,
   output logic                               done,
   output rx_dfe_pkg::bist_cmd_t              bist_cmd,
@@ -268,5 +269,8 @@ module bist_controller (
   };
 
   assign bist_hold = busy;
+
+  // bist_hold falls at the coming edge; the clock runs while busy is high
+  assign bist_release = busy && (state_next == STATE_IDLE || state_next == STATE_DONE);
 
 endmodule

@@ -17,6 +17,7 @@ module chirp_gate #(
   input  logic [4:0]  frame_last,
   input  logic        flush_request,
   input  logic        bist_hold,
+  input  logic        bist_release,
   output logic        strobe_accepted,
   output logic        strobe_refused,
   output logic        pass_running,
@@ -43,7 +44,6 @@ module chirp_gate #(
   logic        strobe_pin;
   logic        strobe_last;
   logic        strobe_rise;
-  logic        bist_hold_last;
   logic [11:0] wait_count;
   logic        wait_done;
   logic [4:0]  wait_chirp;
@@ -74,8 +74,6 @@ module chirp_gate #(
   logic        skip_covers;
   logic        decide;
   logic        accept;
-  logic        bist_fall;
-  logic [4:0]  index_base;
   logic        frame_end;
   logic [4:0]  index_next;
   logic        flush_ask;
@@ -90,12 +88,10 @@ module chirp_gate #(
       strobe_pin     <= 1'b0;
       strobe_last    <= 1'b0;
       strobe_rise    <= 1'b0;
-      bist_hold_last <= 1'b0;
     end else begin
       strobe_pin     <= chirp_strobe;
       strobe_last    <= strobe_pin;
       strobe_rise    <= strobe_pin && !strobe_last;
-      bist_hold_last <= bist_hold;
     end
   end
 
@@ -162,17 +158,16 @@ module chirp_gate #(
   // chirp index
   // The frame ends at the first strobe at or past the frame's last index,
   // so a FRAME lowered in mid-frame ends the frame at the next strobe. A
-  // flush command in the same cycle as a decision acts after it.
-  assign bist_fall  = bist_hold_last && !bist_hold;
-  assign index_base = bist_fall ? 5'd0 : chirp_index;
-  assign frame_end  = index_base >= frame_last;
+  // flush command in the same cycle as a decision acts after it. The index
+  // is 0 from the edge at which bist_hold falls, after a run or an abort.
+  assign frame_end = chirp_index >= frame_last;
 
   always_comb begin
-    index_next = index_base;
+    index_next = chirp_index;
     if (decide) begin
-      index_next = frame_end ? 5'd0 : index_base + 5'd1;
+      index_next = frame_end ? 5'd0 : chirp_index + 5'd1;
     end
-    if (flush_request) begin
+    if (flush_request || bist_release) begin
       index_next = 5'd0;
     end
   end
@@ -223,7 +218,7 @@ module chirp_gate #(
       if (accept) begin
         wait_count <= skip;
         wait_done  <= skip == 12'd0;
-        wait_chirp <= index_base;
+        wait_chirp <= chirp_index;
       end else if (slot_start && pass_waiting && !wait_done) begin
         wait_count <= wait_count - 12'd1;
         wait_done  <= wait_count == 12'd1;

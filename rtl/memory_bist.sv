@@ -16,6 +16,7 @@ module memory_bist (
   output logic                               tdr_tdo,
   input  logic                               datapath_idle,
   output logic                               bist_hold,
+  output logic                               bist_release,
   output rx_dfe_pkg::bist_cmd_t              bist_cmd,
   output logic [rx_dfe_pkg::MACRO_COUNT-1:0] bist_select,
   input  logic [rx_dfe_pkg::MACRO_COUNT-1:0] bist_fail
@@ -96,6 +97,7 @@ module memory_bist (
     .mask          (mask),
     .datapath_idle (datapath_idle),
     .bist_hold     (bist_hold),
+    .bist_release  (bist_release),
     .busy          (busy),
     .done          (done),
     .bist_cmd      (bist_cmd),

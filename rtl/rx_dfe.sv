@@ -125,6 +125,7 @@ module rx_dfe #(
   logic                  cube_idle;
   logic                  datapath_idle;
   logic                  bist_hold;
+  logic                  bist_release;
   rx_dfe_pkg::bist_cmd_t bist_cmd;
   logic [12:0]           bist_select;
   logic [12:0]           bist_fail;
@@ -162,6 +163,7 @@ module rx_dfe #(
     .frame_last          (frame_last),
     .flush_request       (flush_request),
     .bist_hold           (bist_hold),
+    .bist_release        (bist_release),
     .strobe_accepted     (strobe_accepted),
     .strobe_refused      (strobe_refused),
     .pass_running        (pass_running),
@@ -326,6 +328,7 @@ module rx_dfe #(
     .tdr_tdo       (tdr_tdo),
     .datapath_idle (datapath_idle),
     .bist_hold     (bist_hold),
+    .bist_release  (bist_release),
     .bist_cmd      (bist_cmd),
     .bist_select   (bist_select),
     .bist_fail     (bist_fail)

@@ -2382,6 +2382,143 @@ module rx_dfe_tb;
     bist_scan(1'b0, 13'd0);
   endtask
 
+  // STATUS[4] falls and the chirp index reads 0 at one edge, at the end of a run and of an
+  // abort. Back-to-back STATUS reads run across the end while two refused strobes have
+  // moved the index to 2. Each read's time is the edge that took its header, counted as
+  // an offset from the edge at which cube_req_ready rose behind the run. Each repetition
+  // starts its reads at the phase that the earlier ones missed, until reads have landed on
+  // every cycle from 8 before to 8 after the first read with STATUS[4] at 0.
+  localparam int STATUS_END_REACH   = 8;
+  localparam int STATUS_END_REPEATS = 16;
+
+  int status_end_ready_edge;
+  bit status_end_watch;
+
+  task automatic watch_ready_rise();
+    bit seen_low;
+    seen_low              = 1'b0;
+    status_end_ready_edge = -1000;
+    while (status_end_watch && status_end_ready_edge == -1000) begin
+      wait_clocks(1);
+      if (cube_req_ready === 1'b0) seen_low = 1'b1;
+      else if (seen_low && cube_req_ready === 1'b1) status_end_ready_edge = edge_number;
+    end
+  endtask
+
+  task automatic bist_status_at_end(input bit abort, input string what);
+    logic [31:0] value;
+    int          sampled [int];
+    int          offsets [int];
+    int          takes[$];
+    int          last_busy;
+    int          first_idle;
+    int          offset;
+    int          busy_reads;
+    int          idle_reads;
+    int          update_edge;
+    int          repeats;
+    int          shift;
+    int          period;
+    int          phase;
+    int          missing;
+    bit          covered;
+    logic [12:0] mask;
+
+    register_write(REGISTER_SKIP, 32'd0);
+    register_write(REGISTER_FRAME, 32'd15);
+    register_write(REGISTER_CONTROL, CONTROL_RUN);
+    last_busy  = -1000000;
+    first_idle = 1000000;
+    covered    = 1'b0;
+    repeats    = 0;
+    shift      = 0;
+    while (!covered && repeats < STATUS_END_REPEATS) begin
+      mask = (repeats == 0 || abort) ? ALL_MACROS : 13'd0;
+      expect_status_bits(32'h1F10, 32'h0, $sformatf("%s: STATUS before repetition %0d", what, repeats));
+      status_end_watch = 1'b1;
+      fork
+        watch_ready_rise();
+      join_none
+      bist_scan(1'b1, mask);
+      update_edge = tdr_update_edge;
+      strobe_edges.push_back(update_edge + 100);
+      strobe_edges.push_back(update_edge + 600);
+      wait_until_edge(update_edge + 700 + shift);
+      if (abort) begin
+        fork
+          begin
+            wait_until_edge(update_edge + 2000);
+            bist_scan(1'b0, mask);
+          end
+        join_none
+      end
+
+      // reads one after another until well past the end
+      busy_reads = 0;
+      idle_reads = 0;
+      takes.delete();
+      while (idle_reads < 4 * STATUS_END_REACH && edge_number < update_edge + FULL_RUN_MAXIMUM + 2000) begin
+        send_word(request_header(OPCODE_REGISTER_READ, 0, 1, REGISTER_STATUS));
+        expect_response($sformatf("%s: STATUS read", what), reply_header(OPCODE_REGISTER_READ, STATUS_DONE, 1, REGISTER_STATUS));
+        value = (response_received && response_data.size() == 1) ? response_data[0] : 32'hDEAD_0000;
+        if (value[4] === 1'b1) begin
+          busy_reads++;
+          if (idle_reads > 0) report_error($sformatf("%s: STATUS reads %08h after STATUS[4] fell", what, value));
+          if (value[12:8] !== 5'd2) report_error($sformatf("%s: STATUS reads %08h during the run; two strobes give chirp index 2", what, value));
+        end else begin
+          if (busy_reads == 0) report_error($sformatf("%s: STATUS reads %08h before any read saw STATUS[4] set", what, value));
+          if (value[12:8] !== 5'd0) begin
+            report_error($sformatf("%s: STATUS reads %08h with STATUS[4] at 0; after the run the chirp index is 0", what, value));
+          end
+          idle_reads++;
+        end
+        sampled[cfg_last_take_edge] = int'(value[4]);
+        takes.push_back(cfg_last_take_edge);
+      end
+      wait_clocks(4);
+      status_end_watch = 1'b0;
+      if (status_end_ready_edge == -1000 || takes.size() < 2) begin
+        report_error($sformatf("%s: cube_req_ready did not rise after the run in repetition %0d", what, repeats));
+        return;
+      end
+
+      // offsets from the rise of cube_req_ready
+      foreach (sampled[take]) begin
+        offset = take - status_end_ready_edge;
+        if (sampled[take] == 1 && offset > last_busy) last_busy = offset;
+        if (sampled[take] == 0 && offset < first_idle) first_idle = offset;
+        offsets[offset] = 1;
+      end
+      sampled.delete();
+      if (!abort) bist_scan(1'b0, mask);
+      bist_scan(1'b0, mask);
+      repeats++;
+
+      // the next repetition aims at the first cycle still unread
+      period  = takes[takes.size()-1] - takes[takes.size()-2];
+      phase   = takes[takes.size()-1] - status_end_ready_edge;
+      covered = (last_busy + 1 == first_idle);
+      missing = covered ? 1000000 : first_idle - 1;
+      for (int cycle = first_idle - STATUS_END_REACH; cycle <= first_idle + STATUS_END_REACH; cycle++) begin
+        if (!offsets.exists(cycle)) begin
+          covered = 1'b0;
+          if (missing == 1000000) missing = cycle;
+        end
+      end
+      if (period > 0 && !covered) shift = (((shift + missing - phase) % period) + period) % period;
+    end
+    if (last_busy >= first_idle) begin
+      report_error($sformatf("%s: STATUS[4] read 1 at offset %0d and 0 at offset %0d from the rise of cube_req_ready", what, last_busy, first_idle));
+    end else if (!covered) begin
+      report_error($sformatf("%s: %0d repetitions left cycles from %0d to %0d unread", what, repeats,
+                             first_idle - STATUS_END_REACH, first_idle + STATUS_END_REACH));
+    end else begin
+      $display("run %s: %s: STATUS read on every cycle from %0d to %0d edges from the rise of cube_req_ready, in %0d repetitions",
+               test_name, what, first_idle - STATUS_END_REACH, first_idle + STATUS_END_REACH, repeats);
+    end
+    forget_cube();
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     longint      request_cycle;
@@ -2496,6 +2633,8 @@ module rx_dfe_tb;
     bist_request_in_skip();
     bist_abort_sweep();
     bist_reset_at_done();
+    bist_status_at_end(1'b0, "end of a run");
+    bist_status_at_end(1'b1, "end of an abort");
   endtask
 
   // ----------------------------------------------------------------------
