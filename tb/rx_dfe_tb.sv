@@ -317,6 +317,7 @@ module rx_dfe_tb;
   logic [63:0] read_log_data[$];
   longint      cube_last_accept_cycle = 0;
   int          bins_checked [0:MAXIMUM_SNAPSHOTS*CHIRPS-1];
+  bit          word_checked [int];
 
   // chirp completions and cube contents
   int          done_expected_chirp[$];
@@ -677,7 +678,8 @@ module rx_dfe_tb;
     end
     if (result == 1) begin
       cube_checked_count++;
-      if (kind_b == KIND_NONE && kind_a >= 0 && kind_a < MAXIMUM_SNAPSHOTS) begin
+      if (kind_b == KIND_NONE && kind_a >= 0 && kind_a < MAXIMUM_SNAPSHOTS && !word_checked.exists(CUBE_WORDS*kind_a + int'(address))) begin
+        word_checked[CUBE_WORDS*kind_a + int'(address)] = 1'b1;
         bins_checked[CHIRPS*kind_a + chirp] += 2;
       end
     end
@@ -1504,7 +1506,7 @@ module rx_dfe_tb;
     end
   endtask
 
-  task automatic read_snapshot(input int snapshot, input bit full_rate);
+  task automatic read_snapshot(input int snapshot);
     int start_edge;
     int needed;
     int stalls;
@@ -1526,10 +1528,6 @@ module rx_dfe_tb;
     wait_cube_idle(40000, $sformatf("snapshot %0d read", snapshot));
     stalls = cube_stall_cycles - stalls;
     $display("run %s: snapshot %0d read from edge %0d to %0d with %0d stall cycles", test_name, snapshot, first_edge, edge_number, stalls);
-    if (full_rate && stalls != 0) begin
-      report_error($sformatf("snapshot %0d: cube_req_ready held back %0d of the %0d requests; the read must take one word a cycle",
-                             snapshot, stalls, CUBE_WORDS));
-    end
   endtask
 
   task automatic finish_case();
@@ -1558,19 +1556,96 @@ module rx_dfe_tb;
   // Run workload
   // ----------------------------------------------------------------------
 
+  // The Doppler engine at its peak: a request in every cycle, in Doppler order (every chirp
+  // of a bin word before the next word), from the first completed chirp to the end of the
+  // case. A read of a chirp that the writer is filling may find the old or the new word.
+  // At each snapshot's last completion the reads start the frame's whole cube again, each
+  // word checked against the snapshot, so the frame is read in full within the frame gap.
+  bit doppler_stop;
+
+  task automatic doppler_reads();
+    int word;
+    int chirp;
+    int snapshot;
+    word     = 0;
+    chirp    = 0;
+    snapshot = 0;
+    while (!doppler_stop) begin
+      if (snapshot < case_snapshot_count && done_count >= int'(case_parameters[12+case_snapshot_count+snapshot][31:0])) begin
+        while (request_addresses.size() > 1) begin
+          void'(request_addresses.pop_back());
+          void'(request_kinds.pop_back());
+        end
+        for (int index = 0; index < CUBE_WORDS; index++) begin
+          request_addresses.push_back({4'(index % CHIRPS), 8'(index / CHIRPS)});
+          request_kinds.push_back(snapshot);
+        end
+        $display("run %s: snapshot %0d read from edge %0d", test_name, snapshot, edge_number + 1);
+        snapshot++;
+        word  = 0;
+        chirp = 0;
+      end
+      if (request_addresses.size() < 64) begin
+        for (int index = 0; index < 256; index++) begin
+          request_addresses.push_back({4'(chirp), 8'(word)});
+          request_kinds.push_back(KIND_LIVE);
+          chirp++;
+          if (chirp == CHIRPS) begin
+            chirp = 0;
+            word  = (word + 1) % WORDS_PER_CHIRP;
+          end
+        end
+      end
+      wait_clocks(1);
+    end
+
+    // only the request on the port stays
+    while (request_addresses.size() > 1) begin
+      void'(request_addresses.pop_back());
+      void'(request_kinds.pop_back());
+    end
+  endtask
+
   task automatic test_workload();
     bit  loaded;
     real interval_sum;
     int  intervals;
     int  minimum_bins;
+    int  first_edge;
+    int  accepts;
+    int  stalls;
+    int  conflicts;
     load_case("workload", loaded);
     if (!loaded) return;
     for (int index = 0; index < MAXIMUM_SNAPSHOTS * CHIRPS; index++) bins_checked[index] = 0;
+    for (int bank = 0; bank < 8; bank++) conflict_count[bank] = 0;
+    word_checked.delete();
     cube_rd_ready_mode = READY_ALWAYS;
     rsp_ready_mode     = READY_ALWAYS;
+    cube_gaps          = 1'b0;
     start_case();
-    for (int snapshot = 0; snapshot < case_snapshot_count; snapshot++) begin
-      read_snapshot(snapshot, 1'b1);
+
+    // reads from the first completion to the end of the case
+    wait_done_count(1, 20000, "first completion");
+    first_edge   = edge_number + 1;
+    accepts      = cube_accept_count;
+    stalls       = cube_stall_cycles;
+    doppler_stop = 1'b0;
+    fork
+      doppler_reads();
+    join_none
+    wait_until_edge(case_word_count - 8);
+    doppler_stop = 1'b1;
+    wait_cube_idle(100, "Doppler reads at the end of the case");
+    accepts   = cube_accept_count - accepts;
+    stalls    = cube_stall_cycles - stalls;
+    conflicts = 0;
+    for (int bank = 0; bank < 8; bank++) conflicts += conflict_count[bank];
+    $display("run %s: Doppler reads from edge %0d to %0d: %0d words, %0d cycles without a word, %0d reads met a write",
+             test_name, first_edge, edge_number, accepts, stalls, conflicts);
+    if (stalls != conflicts) begin
+      report_error($sformatf("the Doppler port waited %0d cycles for %0d write conflicts; only a conflict may hold a read back",
+                             stalls, conflicts));
     end
     finish_case();
 
@@ -1708,7 +1783,7 @@ module rx_dfe_tb;
     load_case("gate_timing", loaded);
     if (!loaded) return;
     start_case();
-    for (int snapshot = 0; snapshot < case_snapshot_count; snapshot++) read_snapshot(snapshot, 1'b0);
+    for (int snapshot = 0; snapshot < case_snapshot_count; snapshot++) read_snapshot(snapshot);
     finish_case();
 
     // a skip of 100 slots, checked from the status bits
@@ -1774,7 +1849,7 @@ module rx_dfe_tb;
     load_case("skip_max", loaded);
     if (!loaded) return;
     start_case();
-    for (int snapshot = 0; snapshot < case_snapshot_count; snapshot++) read_snapshot(snapshot, 1'b0);
+    for (int snapshot = 0; snapshot < case_snapshot_count; snapshot++) read_snapshot(snapshot);
     finish_case();
 
     // a strobe late in a skip of 4095 slots is refused
@@ -1818,7 +1893,7 @@ module rx_dfe_tb;
     load_case("flush_gap", loaded);
     if (!loaded) return;
     start_case();
-    for (int snapshot = 0; snapshot < case_snapshot_count; snapshot++) read_snapshot(snapshot, 1'b0);
+    for (int snapshot = 0; snapshot < case_snapshot_count; snapshot++) read_snapshot(snapshot);
     finish_case();
 
     // a flush command during a pass waits for its end
@@ -1908,7 +1983,7 @@ module rx_dfe_tb;
     load_case("saturate", loaded);
     if (!loaded) return;
     start_case();
-    for (int snapshot = 0; snapshot < case_snapshot_count; snapshot++) read_snapshot(snapshot, 1'b0);
+    for (int snapshot = 0; snapshot < case_snapshot_count; snapshot++) read_snapshot(snapshot);
     finish_case();
 
     // write 1 clears the flag, write 0 keeps it
