@@ -2,6 +2,8 @@
 # route_eco.tcl: metal patches after the detailed route
 # ----------------------------------------------------------------------
 
+# Outside the build. This is the patch of the layout of commit 0b94a37
+# (release 1.0), which ran it as POST_DETAIL_ROUTE_TCL in flow/route.mk.
 # The router joins two pins of one net on a turned SRAM with a patch
 # 10 nm off its stub, which leaves a same-net notch of 0.17 um that the
 # kit's M2.b rule (0.21 um) fails. A patch over the stub, the router's
