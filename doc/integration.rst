@@ -161,7 +161,8 @@ trst_n   2 tck cycles
 The two resets need no order. A reset of one domain creates no request and
 no completion in the other, and either may be applied alone. The clk domain
 leaves reset at the third rising clk edge after rst_n rises, and the tck
-domain at the second rising tck edge after trst_n rises. No port accepts or
+domain at the third rising edge of tck after trst_n rises, the first edge
+at which the TDR acts. No port accepts or
 offers a transfer while the logic behind it is in reset. The effect of each
 reset alone is given in the interface specification, Section 2.
 

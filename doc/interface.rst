@@ -103,7 +103,8 @@ cube_req_ready, rsp_valid, cube_rd_valid and cube_wr_done are low, so no
 port accepts or offers a transfer. cfg_ready and cube_req_ready first rise
 after edge 0, so the earliest transfer on either is at edge 1. While the tck
 domain is in reset, tdr_tdo is low and the TDR ignores its controls; it
-leaves reset at the second rising edge of tck after trst_n rises.
+leaves reset at the third rising edge of tck after trst_n rises, the first
+edge at which the TDR acts.
 
 **Minimum reset lengths.** Every register of a domain is cleared
 asynchronously by its reset, so a reset needs only to outlast the
