@@ -271,9 +271,12 @@ last edge.
 
 **Frame gap.** The Doppler engine reads a frame between frames, and chirp
 c of the next frame overwrites chirp c. The sequencer leaves at least
-4,352 cycles (544 slots) between the end of a frame's last pass and the
-first slot of the next frame's first pass. The flush takes the first 2,048 of them, and
-a whole cube read takes 4,096 cycles after the last chirp's cube_wr_done.
+4,352 cycles (544 slots), and at least S + 1 slots, between the end of a
+frame's last pass and the first slot of the next frame's first pass; with
+a shorter gap and S of 544 or more, that pass's strobe is decided while the
+flush still waits and is refused. The flush takes the first 2,048 cycles of
+the gap, and a whole cube read takes 4,096 cycles after the last chirp's
+cube_wr_done.
 
 **Sustained workload.** With strobes every 2,048 cycles and S = 0 the
 passes follow each other without a gap, and one chirp of 512 bins is

@@ -220,7 +220,8 @@ cases below.
   skip is refused, and so are strobes while a flush or a BIST run waits.
 - A strobe during a flush is accepted when its first slot falls after the
   flush's last slot, so the next frame's first strobe at the minimum gap
-  is taken at every slot phase.
+  (544 slots, and S + 1 slots if S is 544 or more) is taken at every slot
+  phase.
 - A refused strobe still advances the chirp index, so the frame stays in
   step, and a refusal of the frame's last chirp still requests the flush.
 - A flush command or a BIST run waits for the running and waiting passes.
