@@ -154,10 +154,14 @@ Table 4. Runs.
 run         checks                                                        covers
 ==========  ============================================================  ====================================
 workload    case workload: strobes every 2,048 cycles, S = 0, two frames  sustained throughput (interface
-            of 16 chirps at the minimum frame gap; the whole cube read    specification, Section 5); R3; N3
-            in the gap at one word a cycle in Doppler order, twice, with
-            no stall; every word, every completion, ACCEPTED, REFUSED
-            and STATUS; prints FIGURE chirp_cycles and FIGURE chirp_bins
+            of 16 chirps at the minimum frame gap; a cube read requested  specification, Section 5); peak
+            in every cycle in Doppler order from the first completion to  load for power; R3; N3
+            the end, restarting at each frame's last completion so that
+            the whole frame is read in the gap and checked against its
+            snapshot; a read of a chirp being written gives its old or
+            new word; no cycle without a word but at a write conflict;
+            every word, every completion, ACCEPTED, REFUSED and STATUS;
+            prints FIGURE chirp_cycles and FIGURE chirp_bins
 config      register map and reset values, read-write fields and their    interface specification, Sections 4
             widths, read-only registers, several registers in one packet  and 7; R5; R6
             and a read behind it, unknown opcodes 0 and 5 to 15 with
@@ -209,7 +213,12 @@ bist        a March run of all 13 macros through the TAP: busy, done,     interf
             than a full run after its flush; (g) trst_n 0 to 11 clk
             edges after the request's update edge, which aborts the run
             in each of its states; (h) rst_n just after done reaches tck
-            leaves busy and done at 0, and the repeated run ends
+            leaves busy and done at 0, and the repeated run ends; (i)
+            STATUS read back to back across the end of a run and of an
+            abort, after two refused strobes, on every cycle from 8
+            before to 8 after the first read with STATUS[4] at 0: the
+            index is 2 while STATUS[4] is set and 0 from the read at
+            which it falls
 collar      a March run of the window and the stage 2 to 4 delay lines    design specification, Section 6.3;
             with test_mode pulsed in the idle upper half of the sweep in  interface specification, Section 8
             every element of both ports: no assertion and no fail bit;
