@@ -1,9 +1,12 @@
 # ----------------------------------------------------------------------
-# floorplan.tcl: outline from the netlist's area at 53% utilization
+# floorplan.tcl: the outline fixed at RTL freeze
 # ----------------------------------------------------------------------
 
-set utilization  0.53
-set aspect_ratio 2.0
+# The core was sized at RTL freeze from the netlist's area at 53%
+# utilization and a 2:1 aspect. The chip places the block by its outline
+# and taps, so a later netlist keeps them.
+set core_width  3112.80
+set core_height 1557.36
 
 # room for the pins between die and core; the grid needs no ring
 set edge_margin  10.0
@@ -42,13 +45,6 @@ foreach inst [$block getInsts] {
 # Core and die
 # ----------------------------------------------------------------------
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {$aspect_ratio * $core_height}]
-
-# whole sites and rows
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
 set margin_x [expr {ceil($edge_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($edge_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -57,5 +53,6 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
