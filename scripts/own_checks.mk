@@ -52,7 +52,7 @@ POWER_LIBS = $(TYPICAL_LIBS)
 # Checks
 # ----------------------------------------------------------------------
 
-OWN_CHECK_TARGETS = own-ir-taps own-current-density own-clock-trunk own-clock-slew own-topmetal2 \
+OWN_CHECK_TARGETS = own-macro-power own-ir-taps own-current-density own-clock-trunk own-clock-slew own-topmetal2 \
                     own-utilization own-scan-shift own-reset-x own-bist-faults own-density
 
 .PHONY: own-checks own-checks-faults tap-table $(OWN_CHECK_TARGETS)
@@ -70,6 +70,14 @@ own-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	if [ $$failed -gt 0 ]; then echo "own-checks: FAIL:$$names"; exit 1; fi
+
+# the macros' Liberty at the power run's corner
+POWER_MACRO_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+MACRO_POWER_RUN  = python3 $(SCRIPTS_DIR)/signoff_macro_power.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+                   $(addprefix --liberty ,$(POWER_MACRO_LIBS))
+
+own-macro-power:
+	$(MACRO_POWER_RUN) --activity $(SIGNOFF_OUT)/activity/activity.tcl --config $(SIGNOFF_CONFIG)
 
 own-ir-taps:
 	python3 $(SCRIPTS_DIR)/signoff_ir_taps.py --ir $(SIGNOFF_OUT)/ir --power $(SIGNOFF_OUT)/power/instances.tsv \
@@ -157,6 +165,19 @@ own-density:
 own-checks-faults:
 	rm -rf $(FAULTS_DIR)
 	mkdir -p $(FAULTS_DIR)
+
+# the banks' macro_mw at 0.8 mW, and bank enables that are not one access
+# a cycle
+	sed 's/^\(macro_mw\.RM_IHPSG13_1P_512x64_c2_bm_bist *= *\)\([0-9.]*\)/\1 0.8/' $(SIGNOFF_CONFIG) \
+	  > $(FAULTS_DIR)/macro_mw.toml
+	! grep -q "^macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.925" $(FAULTS_DIR)/macro_mw.toml
+	! $(MACRO_POWER_RUN) --activity $(SIGNOFF_OUT)/activity/activity.tcl --config $(FAULTS_DIR)/macro_mw.toml \
+	  > $(FAULTS_DIR)/macro_mw.log
+	grep -F "FAULT: macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist is 0.8000 mW" $(FAULTS_DIR)/macro_mw.log
+	sed '/gen_bank\\\[0\\\]\.u_cube_bank\.u_bank_sram\.gen_512x64\.u_macro\.A_REN)/s/{\([-0-9.e+]*\) [-0-9.e+]*}/{\1 0.5}/' \
+	  $(SIGNOFF_OUT)/activity/activity.tcl > $(FAULTS_DIR)/activity.tcl
+	! $(MACRO_POWER_RUN) --activity $(FAULTS_DIR)/activity.tcl --config $(SIGNOFF_CONFIG) > $(FAULTS_DIR)/activity.log
+	grep -F "is not the sum of WEN" $(FAULTS_DIR)/activity.log
 
 # IR drop over the limit, a row that cannot be read, and a tap landing
 # over its current limit

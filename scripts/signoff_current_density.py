@@ -129,20 +129,29 @@ def read_supply(liberty):
     return float(match.group(1))
 
 
-def read_power(path):
+# The table leaves out the power that [power] macro_mw adds to each
+# instance of a macro, which the IR run includes, so it is added here.
+def read_power(path, macro_mw=None):
     watts = {}
+    added = defaultdict(int)
+    macro_mw = macro_mw or {}
     try:
         with open(path, newline="") as stream:
             rows = csv.DictReader(stream, delimiter="\t")
-            if not rows.fieldnames or not {"instance", "total_w"} <= set(rows.fieldnames):
-                raise InputError(f"{path} lacks the instance and total_w columns")
+            if not rows.fieldnames or not {"instance", "cell", "total_w"} <= set(rows.fieldnames):
+                raise InputError(f"{path} lacks the instance, cell and total_w columns")
             for number, row in enumerate(rows, start=2):
                 try:
-                    watts[row["instance"].replace("\\", "")] = float(row["total_w"])
+                    watts[row["instance"].replace("\\", "")] = float(row["total_w"]) + 1e-3 * macro_mw.get(row["cell"], 0.0)
                 except (TypeError, ValueError):
                     raise InputError(f"{path} line {number} cannot be read")
+                if row["cell"] in macro_mw:
+                    added[row["cell"]] += 1
     except OSError as error:
         raise InputError(f"cannot read the instance power: {error}")
+    for cell in macro_mw:
+        if not added[cell]:
+            raise InputError(f"macro_mw names {cell}, which no instance of {path} is")
     if sum(value for value in watts.values() if value > 0) <= 0:
         raise InputError(f"{path} gives no power")
     return watts

@@ -58,7 +58,10 @@ def read_configuration(path):
                     and all(isinstance(value, (int, float)) for value in point[1:])):
                 raise InputError(f"power.sources.{net} holds {point!r}, not [layer, x, y]")
         taps[net] = [(layer, float(x), float(y)) for layer, x, y in points]
-    return float(limit), taps
+    macro_mw = configuration.get("power", {}).get("macro_mw", {})
+    if not isinstance(macro_mw, dict) or not all(isinstance(value, (int, float)) for value in macro_mw.values()):
+        raise InputError(f"power.macro_mw in {path} is not a table of numbers")
+    return float(limit), taps, macro_mw
 
 
 def read_voltages(path):
@@ -248,9 +251,9 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        limit, taps = read_configuration(arguments.config)
+        limit, taps, macro_mw = read_configuration(arguments.config)
         supply = density.read_supply(arguments.liberty)
-        watts = density.read_power(arguments.power)
+        watts = density.read_power(arguments.power, macro_mw)
         total_power = sum(value for value in watts.values() if value > 0)
         loads = {name for name, value in watts.items() if value > 0}
         layers, limits, _ = density.read_technology(arguments.tech_lef)

@@ -39,9 +39,15 @@ sdc  = ["flow/constraints/rx_dfe.sdc"]
 # on the rail's TopMetal1 bar. The taps are the nets' pins in the final
 # DEF, and make place-check compares them with these sources
 # (flow/power_sources.py). Activity comes from the workload run in func.
+# The power run takes the enables of a Liberty "when" as independent, so
+# it gives a single-port SRAM access about one eighth of its energy.
+# macro_mw adds the rest at the workload's access rates, from the kit's
+# typical Liberty (make own-macro-power, scripts/signoff_macro_power.py).
 [power]
 mode        = "func"
 workload    = "test=workload"
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.925
+macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.159
 sources.VDD = [["TopMetal1", 306.36, 4.81], ["TopMetal1", 928.92, 4.81], ["TopMetal1", 1551.48, 4.81],
                ["TopMetal1", 2174.04, 4.81], ["TopMetal1", 2796.60, 4.81]]
 sources.VSS = [["TopMetal1", 336.36, 1574.82], ["TopMetal1", 958.92, 1574.82], ["TopMetal1", 1581.48, 1574.82],
