@@ -165,7 +165,7 @@ $(GRT_DB): $(CTS_DB) $(ROUTE_SCRIPTS)
 
 grt: $(GRT_DB)
 
-$(ROUTE_DB): $(GRT_DB)
+$(ROUTE_DB): $(GRT_DB) $(PROJECT_DIR)/flow/route_eco.tcl
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(ROUTE_DB)

@@ -22,6 +22,9 @@ export ROUTE_REPORT          = $(BUILD_DIR)/reports/global_route.rpt
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# metal patches for what the kit's deck finds and the router does not
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+
 # ----------------------------------------------------------------------
 # Fill and final views
 # ----------------------------------------------------------------------

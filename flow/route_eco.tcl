@@ -2,15 +2,15 @@
 # route_eco.tcl: metal patches after the detailed route
 # ----------------------------------------------------------------------
 
-# Outside the build. This is the patch of the layout of commit 0b94a37
-# (release 1.0), which ran it as POST_DETAIL_ROUTE_TCL in flow/route.mk.
-# The router joins two pins of one net on a turned SRAM with a patch
-# 10 nm off its stub, which leaves a same-net notch of 0.17 um that the
-# kit's M2.b rule (0.21 um) fails. A patch over the stub, the router's
-# patch and the notch closes it. Each patch must touch a pin of its net,
-# so a changed layout stops here rather than drawing metal elsewhere.
+# The router joins the A and B BIST data pins of one net on the turned
+# stage 3 delay line with a patch 10 nm off their stubs, which leaves a
+# same-net notch of 0.17 or 0.18 um that the kit's M2.b rule (0.21 um)
+# fails. A patch over the gap between the two pins closes it. Each patch
+# must touch a pin of its net, so a changed layout stops here rather than
+# drawing metal elsewhere.
 set patches {
-  macro_pin_net11563 Metal2 2604.38 1394.42 2604.65 1394.67
+  net5216 Metal2 2604.38 1394.42 2604.65 1394.67
+  net5295 Metal2 2604.38 926.24 2604.65 926.49
 }
 
 set block [ord::get_db_block]
