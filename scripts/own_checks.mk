@@ -87,7 +87,7 @@ own-ir-taps:
 own-current-density:
 	python3 $(SCRIPTS_DIR)/signoff_current_density.py --ir $(SIGNOFF_OUT)/ir --def $(FINAL_DEF) \
 	  --tech-lef $(TECH_LEF) --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
-	  --power $(SIGNOFF_OUT)/power/instances.tsv --liberty $(firstword $(POWER_LIBS)) \
+	  --power $(SIGNOFF_OUT)/power/instances.tsv --liberty $(firstword $(POWER_LIBS)) --config $(SIGNOFF_CONFIG) \
 	  --net VDD --net VSS --out $(OWN_CHECKS_DIR)
 
 own-clock-trunk:
@@ -203,7 +203,7 @@ own-checks-faults:
 	for bad in currents currents_pin currents_macro; do \
 	  ! python3 $(SCRIPTS_DIR)/signoff_current_density.py --ir $(FAULTS_DIR)/$$bad --def $(FINAL_DEF) \
 	    --tech-lef $(TECH_LEF) --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
-	    --power $(SIGNOFF_OUT)/power/instances.tsv --liberty $(firstword $(POWER_LIBS)) \
+	    --power $(SIGNOFF_OUT)/power/instances.tsv --liberty $(firstword $(POWER_LIBS)) --config $(SIGNOFF_CONFIG) \
 	    --net VDD --net VSS --out $(FAULTS_DIR)/$$bad > $(FAULTS_DIR)/$$bad.log || exit 1; \
 	done
 	grep -F "FAULT: VDD TopMetal1 grid" $(FAULTS_DIR)/currents.log

@@ -8,6 +8,7 @@ import csv
 import math
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -127,6 +128,17 @@ def read_supply(liberty):
     if not match:
         raise InputError(f"{liberty} states no nom_voltage")
     return float(match.group(1))
+
+
+def read_macro_mw(path):
+    try:
+        configuration = tomllib.loads(read_text(path))
+    except tomllib.TOMLDecodeError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    macro_mw = configuration.get("power", {}).get("macro_mw", {})
+    if not isinstance(macro_mw, dict) or not all(isinstance(value, (int, float)) for value in macro_mw.values()):
+        raise InputError(f"power.macro_mw in {path} is not a table of numbers")
+    return macro_mw
 
 
 # The table leaves out the power that [power] macro_mw adds to each
@@ -453,6 +465,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF")
     parser.add_argument("--power", required=True, help="instance power table of the same run")
     parser.add_argument("--liberty", required=True, help="Liberty file of the power run's corner")
+    parser.add_argument("--config", required=True, help="sign-off configuration with [power] macro_mw")
     parser.add_argument("--net", action="append", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -462,7 +475,7 @@ def main():
         kinds = dict(layers)
         order = [name for name, _ in layers]
         macros = read_macro_pins(arguments.lef)
-        watts = read_power(arguments.power)
+        watts = read_power(arguments.power, read_macro_mw(arguments.config))
         supply = read_supply(arguments.liberty)
         text = read_text(arguments.def_file)
         units_match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
