@@ -19,12 +19,12 @@ def pins(cell):
 drivers = {}
 for cell in cells:
     for pin, net in pins(cell).items():
-        if pin in ("Q", "X"):
+        if pin in ("Q", "X", "Y"):
             drivers[net.strip()] = cell
 
-# port buffers back to the chain's end register
+# port buffers, and the repair's inverter pairs, back to the chain's end register
 net, buffer = "scan_out[0]", None
-while net in drivers and re.match(r"sg13g2_(buf|dlygate)", drivers[net].group(1)):
+while net in drivers and re.match(r"sg13g2_(buf|dlygate|inv)", drivers[net].group(1)):
     buffer = drivers[net]
     net = pins(buffer)["A"].strip()
 if buffer is None or net not in drivers or not drivers[net].group(1).startswith("sg13g2_sdf"):
