@@ -66,6 +66,8 @@ drc_34      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_35      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_36      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 drc_37      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
+route_07    97f0b1a  record run, stopped    0         0         +0.062     0         \-     4.849
+route_08    f8d22d2  whole sign-off         0         0         +0.031     0         1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -192,12 +194,22 @@ The runs stand for these states of the project:
   (drc_36.rst).
 - drc_37: the same drc check again, install, kit and GDS unchanged
   (drc_37.rst).
+- route_07: commit 97f0b1a (the chirp index change, the workload at the
+  peak load, no route patch) from a clean checkout, synthesis to GDS and
+  a record run; the whole run was stopped when the outline was found to
+  have moved (route_07.rst).
+- route_08: the outline of release 1.0 kept (commit 389c052), the SRAM
+  access power added (bc3694b) and the two Metal2 notches patched
+  (f8d22d2), from a clean checkout through the whole sign-off run and the
+  project's own scripts, the layout of release 1.1, with its hand-off
+  views, fill margin and clock report (route_08.rst).
 
-routed.png and rx_dfe_small.png are the final layout of route_06
+routed.png and rx_dfe_small.png are the final layout of route_08
 (make route-picture). signoff_excerpt.txt holds the summary lines of
-route_06's sign-off report, own_checks_excerpt.txt those of its own
-scripts and release_excerpt.txt those of its release run. signoff.csv holds route_06's figures, written by a sign-off run
-with --record.
+route_08's sign-off report, own_checks_excerpt.txt those of its own
+scripts and release_excerpt.txt those of its release run; the files of
+release 1.0 are the release_1_0_*.txt beside them. signoff.csv holds
+route_08's figures, written by a sign-off run with --record.
 
 The RTL was frozen at commit 7ffc255 after route_03: its layout passed the
 whole sign-off run with coverage and mutants in CI.

@@ -49,8 +49,8 @@ differs from route_05's in its time stamps. The routed pictures
 2 Sign-off
 ==========
 
-signoff_excerpt.txt holds the summary lines of the sign-off run and
-own_checks_excerpt.txt the verdict lines of the project's own scripts.
+release_1_0_signoff_excerpt.txt holds the summary lines of the sign-off run and
+release_1_0_own_checks_excerpt.txt the verdict lines of the project's own scripts.
 The verdict is::
 
   OPEN  drc          3 of 4 items passed, 2500 s
@@ -164,7 +164,7 @@ failed as required.
 =============
 
 ``signoff run signoff/rx_dfe.toml --release`` ran on the same build with
-its own output folder (release_excerpt.txt)::
+its own output folder (release_1_0_release_excerpt.txt)::
 
   FAIL  drc          3 of 4 items passed, 1404 s
           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1566.48, 790.02) in rx_dfe [open: tool: ...]

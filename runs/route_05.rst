@@ -36,7 +36,7 @@ Every figure of the sign-off run equals route_04's (runs/route_04.rst,
 Table 1): setup +0.958 ns, hold +0.069 ns, IR drop 0.967% (VDD) and
 0.662% (VSS), power 88.39 mW, 50,760 placed cells, 3.056 m of wire, port
 skew 0.088 ns. The project's own scripts gave the same verdicts and
-figures as on route_04 (own_checks_excerpt.txt).
+figures as on route_04 (release_1_0_own_checks_excerpt.txt).
 
 3 Left unchecked
 ================
