@@ -15,11 +15,11 @@ TopMetal1. TopMetal2 is left to the chip, and the block draws nothing on it.
 The supply is 1.2 V, and the block is timed at the corners slow_1p08V_125C,
 typ_1p20V_25C and fast_1p32V_m40C. The function of every port is given in
 the rx_dfe Interface Specification. The figures in these notes are those
-of route_06 (rx_dfe Runs, release_1_0), the layout of release 1.0, built
-from a clean checkout of commit 0b94a37, unless stated. Its views were
-written and read back in the same build by the make targets of commit
-c755b9e, and again, with the pairs of timing models, by those of commit
-e13a531 (rx_dfe Runs, handoff_04).
+of route_08 (rx_dfe Runs, route_08), the layout of release 1.1, built
+from a clean checkout of commit 389c052 and signed off with the
+configuration of commit bc3694b, unless stated. Its views were written
+and read back in the same build. The outline, pins and taps are those of
+release 1.0.
 
 2 Pins
 ======
@@ -128,18 +128,18 @@ Table 5. Worst port slack at the budgets (ns).
 group           input     input     output    output
                 setup     hold      setup     hold
 ==============  ========  ========  ========  ========
-cube_req_*      +1.717    +0.199    +4.010    +0.189
-cube_rd_*       +1.641    +0.189    +3.496    +0.167
-cube_wr_*                           +3.336    +0.276
-cfg_*           +1.812    +0.168    +3.331    +0.408
-rsp_*           +1.891    +0.219    +3.251    +0.205
-chirp_strobe    +3.827    +0.134
-mod_bits        +2.813    +0.120
-rst_n           +7.250
-trst_n          +7.677
-tdr_*           +19.253   +0.307    +23.166   +0.443
-scan_in, out    +6.421    +0.139    +6.597    +0.214
-scan_tck_*      +24.128   +0.074    +23.064   +0.453
+cube_req_*      +2.065    +0.120    +4.007    +0.183
+cube_rd_*       +1.294    +0.186    +3.441    +0.157
+cube_wr_*                           +3.847    +0.214
+cfg_*           +1.714    +0.175    +2.716    +0.551
+rsp_*           +1.770    +0.212    +3.319    +0.260
+chirp_strobe    +3.876    +0.116
+mod_bits        +2.920    +0.096
+rst_n           +7.495
+trst_n          +7.671
+tdr_*           +18.491   +0.338    +22.604   +0.583
+scan_in, out    +6.790    +0.083    +6.354    +0.169
+scan_tck_*      +23.926   +0.137    +23.346   +0.429
 ==============  ========  ========  ========  ========
 
 5 Resets
@@ -252,7 +252,7 @@ chain  input         output         clock  length
 0      scan_in[0]    scan_out[0]    clk    1,182
 1      scan_in[1]    scan_out[1]    clk    1,182
 2      scan_in[2]    scan_out[2]    clk    1,182
-3      scan_in[3]    scan_out[3]    clk    1,183
+3      scan_in[3]    scan_out[3]    clk    1,182
 4      scan_in[4]    scan_out[4]    clk    1,182
 5      scan_in[5]    scan_out[5]    clk    1,182
 6      scan_in[6]    scan_out[6]    clk    1,182
@@ -283,9 +283,11 @@ at 1.25 times the sustained load, which is 1.6% at the workload's power,
 and the current density in every grid segment and via at 1.25 times the
 workload current stays under half of the technology LEF's DC limit.
 
-Table 9 lists the taps with the figures of route_06 (rx_dfe Runs) from the
-project's own IR script. The current is the tap's share of the net's 73.7
-mA at the workload's power of 88.4 mW, and at 1.25 times. The drop is the
+Table 9 lists the taps with the figures of route_08 (rx_dfe Runs) from the
+project's own IR script. The workload is the peak load, with the Doppler
+port reading a cube word in every cycle. The current is the tap's share
+of the net's 84.7 mA at the workload's power of 101.6 mW, and at 1.25
+times. The drop is the
 worst static drop of the cells that the tap feeds. The landing ratio is
 the worst current density in the TopMetal1 bar or strap that carries the
 tap's current away, at 1.25 times the workload, against half of the
@@ -333,7 +335,7 @@ The views are written from the final layout into build/rx_dfe/handoff by
 Table 10. Hand-off views.
 
 ===========================  =========================================  ==========================================
-file                         made by                                    read back on route_06
+file                         made by                                    read back on route_08
 ===========================  =========================================  ==========================================
 rx_dfe.gds                   copy of the final GDS                      equal to the signed-off file, one top
                                                                         cell rx_dfe, extent equal to the die,
@@ -356,7 +358,7 @@ rx_dfe_<mode>.sdc            write_sdc after the project constraints    stands a
                                                                         port's path
 rx_dfe.v                     the final DEF written again as a netlist   every cell of the DEF but the fill, the
                              without its fill cells                     antenna diodes included, scan inserted
-rx_dfe_scan.txt              flow/handoff_scan.py, chains traced        9 chains hold all 9,511 scan flops
+rx_dfe_scan.txt              flow/handoff_scan.py, chains traced        9 chains hold all 9,510 scan flops
                              through the final netlist
 ===========================  =========================================  ==========================================
 
@@ -376,9 +378,8 @@ the set_driving_cell line of the constraints, which the model would
 otherwise count into every arc from an input.
 
 The timer writes its models without the on-chip variation derates (0.95
-early, 1.05 late), so a model as written reads up to 0.26 ns more setup
-slack and 0.19 ns more hold slack at an input than the netlist does at the
-same budget. Each port's arcs are therefore raised by that difference,
+early, 1.05 late), so a model as written reads up to 0.33 ns more slack
+at a port than the netlist does at the same budget. Each port's arcs are therefore raised by that difference,
 measured at the budgets with the netlist in the static timer and the model
 under a wrapper in OpenROAD. At every input the raised model then reads the
 netlist's slack. An output has one delay table for setup and hold, which
@@ -390,7 +391,7 @@ therefore has its model in two forms.
   their output delay tables: in the max model each output is raised to
   the netlist's setup slack, in the min model to its hold slack. Read
   so, every budgeted port reads the netlist's setup and hold slack within
-  0.1 ps, at every corner and in both modes (rx_dfe Runs, handoff_04).
+  0.1 ps, at every corner and in both modes (rx_dfe Runs, route_08).
   This is the form to use. The read-back reads one corner a session;
   the pairs of several corners in one session (read_liberty -corner) were
   not tried.
@@ -398,9 +399,9 @@ therefore has its model in two forms.
   library for setup and hold. Its output arcs take the shift nearest zero
   that leaves neither check optimistic, or the middle of the two where
   none can. The tck outputs tdr_tdo and scan_tck_out then read up to
-  28 ps more slack than the netlist in setup and hold (tdr_tdo at the
-  slow corner), and the clk outputs up to 125 ps less (rx_dfe Runs,
-  handoff_04).
+  52 ps more slack than the netlist in setup and hold (tdr_tdo at the
+  slow corner), and the clk outputs up to 124 ps less (rx_dfe Runs,
+  route_08).
 
 A single model that gave each tck output two parallel arcs, a late one
 for setup and an early one for hold, was tried on route_04's views.
@@ -436,28 +437,28 @@ mode and corner, and its port slacks are compared with those of sign-off's
 timing run, moved to the same reference pin. The report is
 build/rx_dfe/handoff_work/check/handoff_check.rpt.
 
-On route_06 the read-back found no problem. Its 33 warnings are these.
+On route_08 the read-back finds 4 problems and 23 warnings, and so
+fails. The problems are the one model's. At the slow corner tdr_tdo reads
+52 ps more setup and hold slack through it than in the netlist, in func
+and in shift, over the 50 ps that the read-back allows an output's one
+delay table (Section 10.2). The pair of models is not affected. The
+warnings are these.
 
-- Sign-off's timing run lists only the worst path of each endpoint. A
-  port's path into an endpoint whose worst path starts elsewhere is
-  missing there, so the read-back may find a port slack below sign-off's
-  figure for that port. It does so for the cube_req hold slacks (+0.610
-  against +0.643 ns at the slow corner), through cube_req_valid into
-  u_cube.u_cube_reader.owned[0], whose worst hold path starts at
-  cube_rd_ready. A read-back slack above sign-off's would be a problem.
-- The tck outputs read up to 28 ps more slack through the one model than
-  in the netlist (Section 10.2). Through the pair of models no port reads
-  more slack than in the netlist by over 2 ps, and none does; ``make
-  handoff-pair-fault`` gives the read-back the one model as both halves of
-  the pair, and it fails on tdr_tdo.
+- The tck outputs read up to 25.5 ps more slack through the one model
+  than in the netlist at the typical and fast corners, and scan_tck_out
+  19 ps at the slow corner, within the 50 ps allowed (14 warnings). Through the pair of models no port may read more slack than
+  in the netlist by over 2 ps, and none does; ``make handoff-pair-fault``
+  gives the read-back the one model as both halves of the pair, and it
+  fails on tdr_tdo.
 - Sign-off's timing run lists no endpoint whose worst hold path starts at
-  a tdr_* input, so those hold slacks are compared with nothing.
+  a tdr_* input, so those hold slacks are compared with nothing (9
+  warnings).
 
 The read-back holds every pin shape of the LEF to an equal pin shape of
 the GDS's top cell on the kit's pin layer, with a label of the pin's name
-inside it, and finds no GDS pin shape that the LEF lacks: on route_06 all
+inside it, and finds no GDS pin shape that the LEF lacks: on route_08 all
 211 shapes (Metal3 28, Metal4 173, TopMetal1 10) agree and carry their
-labels (rx_dfe Runs, handoff_04). ``make handoff-lef-fault`` gives it a
+labels. ``make handoff-lef-fault`` gives it a
 LEF with one pin moved by 1 um and one with two pins' shapes exchanged,
 and it fails on both. The LEF's obstructions are not compared with the
 GDS shape by shape; the read-back checks that obstructions and pins
@@ -480,27 +481,26 @@ The fill floats on silicon, and grounded fill gives each net at least the
 capacitance that floating fill gives it, so the extracted setup figures
 bound the fill's effect from above within the accuracy of the kit's
 extraction rules; the hold figures are one measurement, not a bound.
-Table 11 gives the worst slacks of route_06.
+Table 11 gives the worst slacks of route_08.
 
-With the fill extracted, the nets' total capacitance rises by 14.2%; one
-net in ten of 5 fF or more gains over 31.9%, and the largest gain is
-89.6%. The worst slow-corner setup path with the fill ends on the DC
-estimate register of channel 3's DC remover.
+With the fill extracted, the nets' total capacitance rises by 14.7%; one
+net in ten of 5 fF or more gains over 31.8%, and the largest gain is
+86.9%.
 
-Table 11. Worst slack with the fill's capacitance (ns), route_06, rx_dfe
-Runs, fill_02.
+Table 11. Worst slack with the fill's capacitance (ns), route_08, rx_dfe
+Runs, route_08.
 
 =====  ===============  =====  =======  =======  =======  =========
 mode   corner           side   SPEF     x 1.11   x 1.25   with fill
 =====  ===============  =====  =======  =======  =======  =========
-func   slow_1p08V_125C  setup  +0.958   +0.806   +0.573   +0.787
-func   slow_1p08V_125C  hold   +0.149   +0.162   +0.179   +0.176
-func   fast_1p32V_m40C  setup  +3.340   +3.314   +3.281   +3.289
-func   fast_1p32V_m40C  hold   +0.069   +0.070   +0.070   +0.068
-shift  slow_1p08V_125C  setup  +2.048   +1.834   +1.565   +1.681
-shift  slow_1p08V_125C  hold   +0.266   +0.274   +0.284   +0.292
-shift  fast_1p32V_m40C  setup  +5.917   +5.851   +5.767   +5.802
-shift  fast_1p32V_m40C  hold   +0.070   +0.070   +0.070   +0.068
+func   slow_1p08V_125C  setup  +0.952   +0.837   +0.447   +0.772
+func   slow_1p08V_125C  hold   +0.150   +0.191   +0.212   +0.209
+func   fast_1p32V_m40C  setup  +3.447   +3.417   +3.360   +3.384
+func   fast_1p32V_m40C  hold   +0.031   +0.049   +0.072   +0.060
+shift  slow_1p08V_125C  setup  +1.916   +1.736   +1.512   +1.605
+shift  slow_1p08V_125C  hold   +0.250   +0.253   +0.256   +0.276
+shift  fast_1p32V_m40C  setup  +5.812   +5.758   +5.688   +5.717
+shift  fast_1p32V_m40C  hold   +0.079   +0.079   +0.079   +0.075
 =====  ===============  =====  =======  =======  =======  =========
 
 The SPEF of the hand-off holds no fill. A chip team that extracts the

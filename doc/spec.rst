@@ -443,54 +443,54 @@ west end of the south band.
 The plan placed buffers along the ribs as well as the spine and padded
 only the leaves near the root. In the layout each rib is a set of single
 wires, the padding stands at the columns, and the target follows the
-latest tap instead of a set value. The longest rib wire, 901 um to a north
+latest tap instead of a set value. The longest rib wire, 881 um to a north
 tap, needs no buffer on the double rule. At the slow corner a rib wire
-adds at most 56 ps, its far end sees a slew of at most 153 ps, and no
-register clock pin sees more than 76 ps. The constraints set no clock-path
+adds at most 55 ps, its far end sees a slew of at most 159 ps, and no
+register clock pin sees more than 78 ps. The constraints set no clock-path
 slew limit, and the limit at a tap input is the buffer's Liberty limit of
 2.507 ns. The average current of a rib wire is at most 11% of the limit in
 Section 10. Padding at the columns keeps every port register at the north
-and south edges within 0.078 ns of the mean arrival of all registers,
+and south edges within 0.102 ns of the mean arrival of all registers,
 against sign-off's port skew of 500 ps.
 
-Table 8 gives the insertion delay of route_06, the release layout,
+Table 8 gives the insertion delay of route_08, the layout of release 1.1,
 measured by ``make clock-report`` on the final layout with extracted
-parasitics in the func mode. route_04 gave the same figures. The
+parasitics in the func mode. The
 registers of a rib are those under all taps of its column.
 Times are rising-edge arrivals at the clock pins in ns, midway between
 early and late. The end slew is the worst slew at the input of a tap of
 the rib, in ps.
 
-Table 8. Clock insertion delay and rib end slew, route_06.
+Table 8. Clock insertion delay and rib end slew, route_08.
 
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 rib or group          registers  slow   slow   slow   fast   fast   fast   end    end
                                  mean   min    max    mean   min    max    slew   slew
                                                                            slow   fast
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
-channel 0             314        1.930  1.920  1.966  0.835  0.827  0.852  74     34
-channel 1             2,685      1.866  1.753  1.921  0.806  0.748  0.849  131    85
-channel 2             1,537      1.857  1.820  1.924  0.819  0.784  0.843  153    81
-channel 3             1,467      1.897  1.794  1.942  0.840  0.781  0.862  74     36
-channel 4             1,266      1.812  1.772  1.856  0.789  0.759  0.814  145    71
-channel 5             1,377      1.844  1.806  1.883  0.816  0.795  0.832  146    76
-east                  811        1.814  1.743  1.842  0.808  0.763  0.826  96     45
-west                  1          1.866  1.866  1.866  0.815  0.815  0.815  65     30
-all registers of clk  9,458      1.857  1.743  1.966  0.814  0.748  0.862  \-     \-
-north port registers  244        1.856  1.779  1.923  0.814  0.765  0.849  \-     \-
-south port registers  16         1.816  1.789  1.894  0.778  0.765  0.813  \-     \-
-tck                   53         0.799  0.793  0.802  0.345  0.333  0.353  \-     \-
+channel 0             319        1.849  1.828  1.875  0.803  0.786  0.822  68     30
+channel 1             2,403      1.794  1.721  1.901  0.785  0.737  0.835  159    89
+channel 2             1,390      1.852  1.797  1.903  0.811  0.775  0.850  119    77
+channel 3             1,699      1.849  1.796  1.908  0.829  0.797  0.849  74     32
+channel 4             1,143      1.809  1.701  1.852  0.804  0.753  0.828  80     35
+channel 5             1,412      1.834  1.764  1.868  0.819  0.776  0.837  82     37
+east                  1,068      1.814  1.770  1.850  0.818  0.793  0.843  59     27
+west                  23         1.864  1.863  1.865  0.830  0.828  0.831  66     30
+all registers of clk  9,457      1.825  1.701  1.908  0.809  0.737  0.850  \-     \-
+north port registers  244        1.825  1.764  1.882  0.814  0.748  0.848  \-     \-
+south port registers  16         1.764  1.722  1.842  0.770  0.752  0.795  \-     \-
+tck                   53         0.825  0.810  0.838  0.380  0.363  0.386  \-     \-
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 
-The skew over all registers of clk is 0.223 ns at the slow corner and
-0.114 ns at the fast corner. The channel wires are 243 to 263 um long, the
-SRAM wires 407 to 453 um, the south-band wires 325 to 518 um and the north
-wires 852 to 901 um. In route_06 one register of clk lies at the west end
-of the south band, on a column and tap of its own. The north taps of
-channels 0 and 3 reach no register and were removed, so the SRAM tap is
-the far end of those two ribs. The SRAM clock pins arrive 0.33 to 0.42 ns
-ahead of the registers' mean at the slow corner and 0.13 to 0.19 ns ahead
-at the fast corner.
+The skew over all registers of clk is 0.206 ns at the slow corner and
+0.113 ns at the fast corner. The channel wires are 245 to 261 um long, the
+SRAM wires 401 to 457 um, the south-band wires 329 to 522 um and the north
+wires 874 to 881 um. In route_08, 23 registers of clk lie at the west end
+of the south band, on a column and tap of their own. Only channels 1 and 2
+keep a north tap. The others reach no register and were removed, so the
+SRAM tap is the far end of the ribs of channels 0, 3, 4 and 5. The SRAM
+clock pins arrive 0.33 to 0.38 ns ahead of the registers' mean at the slow
+corner and 0.15 to 0.17 ns ahead at the fast corner.
 
 9.2 Power grid
 --------------
@@ -531,24 +531,33 @@ Metal1 to TopMetal1 stacks  5 cuts a level under a 2.2 um strap
 Metal5 to TopMetal1         2 TopVia1 cuts at each crossing
 ==========================  ===========================================
 
-The sizes follow from the workload's power, 88.4 mW at the typical
-corner, which is 73.7 mA on each net, or 92.1 mA at 1.25 times. The
-TopMetal1 DC limit is 15 mA/um, so the derated limit is 7.5 mA/um, and
-TopMetal1 has 0.021 ohm a square.
+The sizes follow from the workload's power at the peak load, with the
+Doppler port reading in every cycle: 101.6 mW at the typical corner,
+which is 84.7 mA on each net, or 105.8 mA at 1.25 times. The TopMetal1 DC
+limit is 15 mA/um, so the derated limit is 7.5 mA/um, and TopMetal1 has
+0.021 ohm a square.
 
-- A strap carries its column's load, 0.90 mA on average (1.12 mA at 1.25
+- A strap carries its column's load, 1.03 mA on average (1.29 mA at 1.25
   times), against 16.5 mA for a 2.2 um strap. Fed from one end with an
   even load along its 1,557 um, a strap of 14.9 ohm drops I R / 2 =
-  6.7 mV, 0.56% of the supply. The banks and FFT delay lines stand 661
+  7.7 mV, 0.64% of the supply. The banks and FFT delay lines stand 661
   to 1,449 um north of the core's south edge, so the VDD straps over them
   carry their load furthest, and the VSS straps over them least.
-- A tap carries a fifth of the net, 14.7 mA, half to each side along the
+- A tap carries a fifth of the net, 16.9 mA, half to each side along the
   bar. Over the 311 um to the midpoint between taps the 8 um bar
-  (2.6 mohm/um) drops 3.0 mV, 0.25%, and it carries 1.15 mA/um at 1.25
-  times, 15% of the derated limit.
+  (2.6 mohm/um) drops 3.4 mV, 0.29%, and it carries 1.32 mA/um at 1.25
+  times, 18% of the derated limit.
 - With about 0.2% across the Metal5 straps and rails, the drop is about
-  1.0%, under the 1.6% limit at the workload. Wider straps would cost
+  1.1%, under the 1.6% limit at the workload. Wider straps would cost
   Metal2 to Metal4 tracks under their via stacks for little drop.
+
+Of the 101.6 mW, 7.6 mW is the access energy of the single-port SRAMs,
+which sign-off's power run leaves out because it takes the memory, read
+and write enables of a Liberty condition as independent. The sign-off
+configuration adds it per macro ([power] macro_mw, 0.925 mW to each bank
+and 0.159 mW to the window SRAM), from the kit's typical Liberty (68.9 pJ
+a bank read, 80.0 pJ a bank write) and the workload's access rates, and
+``make own-macro-power`` recomputes it on every sign-off run.
 
 The GDS carries Activ, GatPoly, Metal1 to Metal5 and TopMetal1 fill,
 drawn by the kit's filler on tiles of about 400 um with fill of the
@@ -557,13 +566,14 @@ Runs, fill_01). The block draws no TopMetal2 fill, so the kit's global
 TopMetal2 minimum is met only over the chip. Sign-off's extraction reads
 the DEF, which holds no fill, so its timing does not see it. Extracted
 with the fill as grounded metal, which bounds its capacitance from above,
-the nets' capacitance rises by 14.2%, and the release layout keeps +0.787
-ns of setup slack at the slow corner, with its fast-corner hold slack at
-+0.068 ns (``make fill-margin``; rx_dfe Runs, fill_02).
+the nets' capacitance rises by 14.7%, and the layout of release 1.1 keeps
++0.772 ns of setup slack at the slow corner, with its fast-corner hold
+slack at +0.060 ns (``make fill-margin``; rx_dfe Runs, route_08).
 
-The grid's first run (rx_dfe Runs, grid_01) measured 0.959% (VDD) and
-0.664% (VSS), and a worst current of 0.24 of the derated limit on the
-TopMetal1 bars. The figures at each tap are given in the rx_dfe
+At the peak load the layout of release 1.1 measures a worst static drop
+of 0.983% (VDD) and 0.815% (VSS), and a worst current of 0.26 of the
+derated limit on the TopMetal1 bars and 0.57 on the Metal1 grid (rx_dfe
+Runs, route_08). The figures at each tap are given in the rx_dfe
 Integration Notes.
 
 10 Budgets
