@@ -140,7 +140,7 @@ It runs the model's self-test, the sign-off command's lock, design, bench,
 coverage and mutant checks, synthesis, the layout flow through placement
 with its checks in every mode, equivalence of the placed netlist with the
 RTL, the early sign-off and the floorplan, scan and tap check, in about
-eight minutes. `make signoff` rebuilds the block from synthesis to the
+fifteen minutes on this machine (14.5 minutes for commit 6699153). `make signoff` rebuilds the block from synthesis to the
 filled GDS, runs the whole sign-off and then the project's own scripts
 (`make own-checks`, whose bad-input tests are `make own-checks-faults`),
 `make release` runs the release bars on the same layout,
