@@ -220,9 +220,11 @@ is made as follows, with test_mode and scan_en low, clk running at
    the result, and a fail bit of 1 marks a failing macro.
 5. Scan the TDR with the request bit at 0 to end the handshake.
 
-A run over all 13 macros takes about 10,300 clk cycles, 86 us at 120 MHz,
-after the data path has drained. One TDR scan takes 21 tck cycles from
-Run-Test/Idle, about 1 us at 20 MHz. If the request falls before done, the
+A run that selects a two-port macro (1 to 4) takes about 10,300 clk
+cycles, 86 us at 120 MHz, after the data path has drained. A run that
+selects no two-port macro, mask 0 included, runs port A alone and takes
+about 5,150, 43 us. One TDR scan takes 21 tck cycles from Run-Test/Idle,
+about 1 us at 20 MHz. If the request falls before done, the
 run is aborted and done stays at 0. A new request is taken only after the
 abort has ended. done and the fail bits are held until trst_n or the next
 rising request. An rst_n that falls within the two tck edges in which the

@@ -205,8 +205,11 @@ other   unknown         status 1; data words are ignored
 ======  ==============  ========================================================
 
 A write packet's writes take effect before its response header is sent, so
-a later packet always sees them. If a BIST run starts in the middle of a
-window packet, no further window access is made for it: a window write is
+a later packet always sees them. A register written by a data word taken at
+edge X holds the new value from edge X + 1; writing 1 to CONTROL.flush
+requests the flush and sets the chirp index to 0 at edge X + 2. If a BIST
+run starts in the middle of a window packet, no further window access is
+made for it: a window write is
 answered with status 3 although some of its words may have been written,
 and a window read whose header has already been sent completes its length
 with words of zero. A write to a read-only register is
@@ -221,8 +224,12 @@ two-entry queue, so cfg_ready falls in the cycle after a gate read that
 met a queued word, and for at least one cycle at the end of a window-write
 packet while its last words are written. A write to the coefficient that
 the gate reads in the same cycle lands a cycle later, and that pass uses
-the old coefficient. A 256-word window read takes about 420 cycles. rsp_valid stays high
-until rsp_ready takes the word, and the block does not drop a response.
+the old coefficient. The gate reads coefficient n of a pass at edge
+8j + 64, where slot j holds the pass's sample n. Window data words are
+written in order, each at the first edge at which the gate does not read
+after the edge that takes it and after the edge that writes the word
+before it. A 256-word window read takes about 420 cycles. rsp_valid stays
+high until rsp_ready takes the word, and the block does not drop a response.
 
 **After rst_n.** The link expects a header and the response stream starts
 at a packet boundary. A packet that was partly sent before rst_n is lost
@@ -234,10 +241,11 @@ with its response. The sequencer restarts that packet from its header.
 A strobe is a rising edge of chirp_strobe. chirp_strobe must be low for at
 least one edge between strobes. The strobe sampled high at edge t (and low
 at edge t - 1) is decided at edge t + 2. Its first slot is the first slot
-that starts after edge t + 2, plus the skip S of register SKIP. Every strobe
-that arrives while CONTROL.run is 1 is decided. It gets the current chirp
-index, and the index then advances, whether the strobe is accepted or not.
-Strobes while CONTROL.run is 0 are ignored and do not advance the index.
+that starts after edge t + 2, plus the skip S of register SKIP. The strobe
+is decided when CONTROL.run, as edge t + 2 samples it, is 1, so a write
+whose data word is taken at edge t or earlier counts. A decided strobe gets
+the current chirp index, and the index then advances, whether the strobe is
+accepted or not. Other strobes are ignored and do not advance the index.
 
 A strobe is accepted when all of these hold at its decision:
 
@@ -250,16 +258,18 @@ Otherwise it is refused and counted in REFUSED. A refused chirp's cube
 words keep their old contents and it gives no cube_wr_done. An accepted
 strobe is counted in ACCEPTED.
 
-**Frames and flushes.** FRAME gives the chirps per frame. After the strobe
-with the frame's last chirp index is decided, accepted or not, a flush is
-requested and the index returns to 0. The automatic request is made at
+**Frames and flushes.** FRAME gives the chirps per frame. A decided strobe
+whose chirp index is FRAME or more ends the frame, accepted or not: a flush
+is requested and the index returns to 0. So a FRAME written below the index
+ends the frame at the next strobe. The automatic request is made at
 the decision edge of that strobe. A flush feeds one frame of zero samples
 into the FFT, one slot at a time, to push the last chirp's bins out. Its
 first slot is the later of the first slot that starts after the request's
 edge and the slot after the last slot of every accepted pass and running
-flush. Writing 1 to CONTROL.flush requests the same flush, at the edge
-that writes the register, and sets the chirp index to 0. A flush request
-is ignored while a flush is waiting, and while a flush is running with no
+flush. Writing 1 to CONTROL.flush requests the same flush, and sets the
+chirp index to 0, at edge X + 2 of Section 4. A flush request, from
+CONTROL.flush or from a frame's last strobe, is ignored while STATUS[4] is
+set, while a flush is waiting, and while a flush is running with no
 accepted pass waiting behind it. So the last chirp of a frame that was
 accepted during the previous frame's flush gets a flush of its own. Flush
 frames are never written to the cube.
@@ -295,6 +305,8 @@ is the rest of the address.
 **Write status.** When the last word of chirp c is written into its bank,
 cube_wr_done is high for one cycle with cube_wr_chirp = c. A read accepted
 at or after that edge returns the new contents of every word of chirp c.
+cube_wr_done for chirp c comes within 32 cycles after the end of the pass
+or flush that follows chirp c's pass.
 
 **Reads.** A read request is taken at an edge at which cube_req_valid and
 cube_req_ready are high. Its data is offered on cube_rd_data with
@@ -330,7 +342,9 @@ addr  name        access  reset          fields
 2     SKIP        RW      0              [11:0] skip S in slots, 0 to 4095
 3     FRAME       RW      15             [3:0] chirps per frame minus 1
 4     DC_SHIFT    RW      10             [3:0] DC remover shift k, 0 to 15
-5     FFT_SCALE   RW      0xFF           [7:0] bit s - 1 set: stage s halves its output
+5     FFT_SCALE   RW      0xFF           [7:0] bit s - 1 set: stage s halves its output;
+                                         acts on every stage at once, so a frame in the
+                                         FFT while it is written has undefined bins
 6     STATUS      R/W1C   0              [0] FFT saturation, sticky, write 1 to clear;
                                          [1] pass running; [2] pass waiting in its skip;
                                          [3] flush waiting or running;
@@ -394,7 +408,9 @@ ends, window packets are answered with status 3 and cube_req_ready is low.
 The run applies March C- with backgrounds of all zeros and all ones to
 port A of every selected macro, then to port B of the two-port macros. Each
 change of a BIST enable has an idle cycle before and after it with both
-memory enables low. A run over all macros takes about 10,300 clk cycles.
+memory enables low. A run that selects a two-port macro takes about 10,300
+clk cycles. A run that selects no two-port macro, mask 0 included, runs
+port A alone and takes about 5,150.
 busy is high from the run's start, while it waits for the data path, until
 it ends. At its end done rises. The tck domain takes the fail bits when
 its synchronized done rises and holds done, with them, once that done is
@@ -409,9 +425,9 @@ current operation ends, the enables fall through their idle cycles and
 busy falls, with done left at 0. A new request is taken only after the
 abort has ended.
 
-**After a run.** The chirp index is 0, every FFT frame is invalid, and the
-window, delay line and cube contents are undefined. The window must be
-loaded again.
+**After a run or an abort.** The chirp index is 0. After a run, every FFT
+frame is invalid, and the window, delay line and cube contents are
+undefined. The window must be loaded again.
 
 9 Scan
 ======

@@ -225,9 +225,9 @@ cases below.
 - A refused strobe still advances the chirp index, so the frame stays in
   step, and a refusal of the frame's last chirp still requests the flush.
 - A flush command or a BIST run waits for the running and waiting passes.
-- A flush request is ignored while another flush waits, or runs with no
-  accepted pass behind it. A frame's last chirp accepted during the
-  previous flush thus gets its own flush.
+- A flush request is ignored during BIST, while another flush waits, or
+  while one runs with no accepted pass behind it. A frame's last chirp
+  accepted during the previous flush thus gets its own flush.
 
 The gate's counter compare and window-address update close in one cycle,
 and a strobe sampled high at edge t is decided at edge t + 2, the third
