@@ -140,6 +140,11 @@ whose cube_wr_done came at or before the read's edge must hold the new
 contents. A word of the chirp that the writer fills may hold the old or the
 new word. A word of any other chirp must hold its last contents.
 
+No run times cube_wr_done against the end of the pass or flush that
+follows the chirp's pass, so the bound of 32 cycles in the interface
+specification, Section 6, is not checked by the bench. It rests on the
+pipeline's fixed depth, which gives 11 cycles at four channels.
+
 2 Runs
 ======
 
