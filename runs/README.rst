@@ -68,6 +68,7 @@ drc_36      9d0e2ff  drc                    \-        \-        \-         \-   
 drc_37      9d0e2ff  drc                    \-        \-        \-         \-        1      4.848
 route_07    97f0b1a  record run, stopped    0         0         +0.062     0         \-     4.849
 route_08    f8d22d2  whole sign-off         0         0         +0.031     0         1      4.848
+drc_38      c733dff  drc                    \-        \-        \-         \-        1      4.848
 ==========  =======  =====================  ========  ========  =========  ========  =====  ==========
 
 Hold is not judged before the clock tree. From route_02 on, WNS, TNS and
@@ -203,6 +204,8 @@ The runs stand for these states of the project:
   (f8d22d2), from a clean checkout through the whole sign-off run and the
   project's own scripts, the layout of release 1.1, with its hand-off
   views, fill margin and clock report (route_08.rst).
+- drc_38: the drc check again on the layout of release 1.1, rebuilt
+  from a clean checkout; install and kit unchanged (drc_38.rst).
 
 routed.png and rx_dfe_small.png are the final layout of route_08
 (make route-picture). signoff_excerpt.txt holds the summary lines of

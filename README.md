@@ -41,7 +41,8 @@ it. Only SIGNOFF PASS counts as signed off, so the block is **not signed
 off** while that row stands. All eleven of the project's own sign-off scripts pass.
 The release run (`make release`) on the same build gives **SIGNOFF FAIL**
 on that one item alone, since the release bars fail every open item;
-every other check passes at the release bars.
+every other check passes at the release bars. The drc check tried again on
+this layout with sign-off 1.6d gives the same item (runs/drc_38.rst).
 
 The table gives each target with its measured figure from route_08.
 
